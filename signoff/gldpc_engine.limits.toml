@@ -89,3 +89,8 @@ max = 4672
 figure = "coded_gbps"
 value = "8192.0 / (bench_frame_cycles * period_ns)"
 min = 1.97
+
+# Outline fixed at RTL freeze: 178.63 x 143.10 um, a 1.25:1 core at 54% of the synthesized area
+[[goal]]
+figure = "die_area_um2"
+max = 25570
