@@ -15,41 +15,46 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RESULTS = $(WORK_HOME)/results/asap7/gldpc_engine/base
 REPORTS = $(WORK_HOME)/reports/asap7/gldpc_engine/base
 
-.PHONY: synth outline floorplan place cts route ci-place check-floorplan report-place image-place signoff-early clean-flow
+.PHONY: restore synth outline floorplan place cts grt route ci-place check-floorplan report-place image-place signoff-early clean-flow
 
-# Flow stages
-synth:
+# Flow stages, resumed by content: each stage is stamped with the hashes of its committed
+# inputs (flow/stages.txt), and a run starts at the first stage whose inputs changed
+FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS)
+STAGES = python3 $(CURDIR)/scripts/stages.py
+stamp = $(STAGES) record $(RESULTS) $(1) --settings '$(FLOW_SETTINGS)'
+
+restore:
+	$(STAGES) restore $(RESULTS) --settings '$(FLOW_SETTINGS)'
+
+synth: restore
 	$(ORFS) synth
-	$(MAKE) --no-print-directory outline
-
-outline: $(WORK_HOME)/outline.mk
-
-$(WORK_HOME)/outline.mk: $(REPORTS)/synth_stat.txt flow/outline.tcl
-	FLOW_HOME=$(FLOW_HOME) tclsh flow/outline.tcl $(REPORTS)/synth_stat.txt $@
-
-# Stage inputs that the stock flow does not track
-FLOORPLAN_INPUTS = $(WORK_HOME)/outline.mk flow/config.mk flow/setup.tcl flow/floorplan.tcl \
-	flow/floorplan_scan.tcl flow/scan.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
-GLOBAL_PLACE_INPUTS = flow/place.tcl flow/place_scan.tcl
-DETAIL_PLACE_INPUTS = flow/legalize.tcl flow/place_report.tcl
-
-# Run a stage again when one of its untracked inputs is newer than its result
-restage = if [ -n "$$(find $(2) -newer $(RESULTS)/$(1) 2>/dev/null)" ]; then $(3); fi
+	$(call stamp,synth)
 
 floorplan: synth
-	@$(call restage,2_1_floorplan.odb,$(FLOORPLAN_INPUTS),$(ORFS) clean_floorplan)
 	$(ORFS) floorplan
+	$(call stamp,floorplan)
 
 place: floorplan
-	@$(call restage,3_1_place_gp_skip_io.odb,$(GLOBAL_PLACE_INPUTS),$(ORFS) clean_place)
-	@$(call restage,3_5_place_dp.odb,$(DETAIL_PLACE_INPUTS),rm -f $(RESULTS)/3_5_place_dp.odb)
 	$(ORFS) place
+	$(call stamp,place)
 
 cts: place
 	$(ORFS) cts
+	$(call stamp,cts)
 
-route: cts
+grt: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(call stamp,grt)
+
+route: grt
 	$(ORFS) route
+	$(call stamp,route)
+
+# The outline from the synthesized area, as flow/outline.tcl derived the fixed numbers in
+# flow/floorplan.mk
+outline:
+	FLOW_HOME=$(FLOW_HOME) tclsh flow/outline.tcl $(REPORTS)/synth_stat.txt $(REPORTS)/outline.mk
+	cat $(REPORTS)/outline.mk
 
 clean-flow:
 	rm -rf $(WORK_HOME)
@@ -62,7 +67,6 @@ CHECK_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit -threads 1
 
 # Gate for CI: through global placement, then constraints, macros and supplies in every mode
 ci-place: floorplan
-	@$(call restage,3_1_place_gp_skip_io.odb,$(GLOBAL_PLACE_INPUTS),$(ORFS) clean_place)
 	$(ORFS) 3_3_place_gp
 	for sdc in flow func shift; do \
 		DB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/$$sdc.sdc $(CHECK_OPENROAD) scripts/check_place.tcl || exit 1; \

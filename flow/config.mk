@@ -46,31 +46,11 @@ export ABC_CLOCK_PERIOD_IN_PS  = 889
 # Map adders through ABC rather than to FAx1 and HAxp5, which are slow at SS.
 export ADDER_MAP_FILE :=
 
-# Floorplan
-ifeq ($(DIE_AREA),)
--include $(WORK_HOME)/outline.mk
-endif
-export DIE_AREA
-export CORE_AREA
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_scan.tcl
-export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X   = 1.08
-export MACRO_ROWS_HALO_Y   = 1.08
-export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export MAX_ROUTING_LAYER   = M7
-
-# Placement
-export PLACE_DENSITY                = 0.58
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place.tcl
-export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/place_scan.tcl
-export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/legalize.tcl
-export POST_DETAIL_PLACE_TCL        = $(FLOW_DIR)/place_report.tcl
-export HOLD_SLACK_MARGIN            = 20
-export SETUP_SLACK_MARGIN           = 0
-
-# Clock tree
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Stage settings, one file a stage, so that a stage's stamp covers only its own settings
+# (flow/stages.txt)
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/detail_route.mk
+include $(FLOW_DIR)/finish.mk

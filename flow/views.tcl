@@ -21,6 +21,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# A session with SDC_ONLY set writes only the constraints of one mode
+if {[info exists ::env(SDC_ONLY)] && $::env(SDC_ONLY) ne ""} {
+  file mkdir $::env(OUTPUT)
+  write_sdc $::env(OUTPUT)/gldpc_engine_$::env(SDC_ONLY).sdc
+  puts "views: wrote $::env(OUTPUT)/gldpc_engine_$::env(SDC_ONLY).sdc"
+  exit 0
+}
+
 # Extract once, at the slow corner, and reuse the SPEF at the fast one
 if {[file exists $::env(SPEF)]} {
   read_spef $::env(SPEF)
@@ -40,6 +48,6 @@ puts "views: wrote $output/gldpc_engine_$::env(CORNER).lib"
 if {$::env(CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $output/gldpc_engine.lef
   write_verilog $output/gldpc_engine.v
-  write_sdc $output/gldpc_engine.sdc
+  write_sdc $output/gldpc_engine_func.sdc
   puts "views: wrote LEF, netlist and SDC in $output"
 }

@@ -4,7 +4,7 @@ SIGNOFF_CONFIG ?= signoff/gldpc_engine.toml
 SIGNOFF_CORES ?= 8
 PLACED_DB ?= build/flow/results/asap7/gldpc_engine/base/3_3_place_gp.odb
 
-.PHONY: model-test cases lane-test function early ci final views signoff-run own-checks signoff
+.PHONY: model-test cases lane-test function early ci final views write-views signoff-run own-checks signoff
 
 # Reference model self-test
 model-test:
@@ -32,25 +32,33 @@ ci: model-test lane-test function ci-place early check-floorplan
 # Fill, GDS and the final database
 final: route
 	$(ORFS) finish
+	$(call stamp,finish)
 
 # Hand-off views, one session for each corner
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads $(NUM_CORES)
 views: final
+	$(MAKE) --no-print-directory write-views
+
+# The views of the final database as it stands, without running the flow
+write-views:
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/gldpc_engine.spef
 	DB=$(RESULTS)/6_final.odb CORNER=ss LIBS='$(CHECKS_SLOW_LIBS)' SDC=constraints/func.sdc \
 		SPEF=$(VIEWS_DIR)/gldpc_engine.spef OUTPUT=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views.tcl
 	DB=$(RESULTS)/6_final.odb CORNER=ff LIBS='$(CHECKS_FAST_LIBS)' SDC=constraints/func.sdc \
 		SPEF=$(VIEWS_DIR)/gldpc_engine.spef OUTPUT=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views.tcl
+	DB=$(RESULTS)/6_final.odb CORNER=ss LIBS='$(CHECKS_SLOW_LIBS)' SDC=constraints/shift.sdc SDC_ONLY=shift \
+		SPEF=$(VIEWS_DIR)/gldpc_engine.spef OUTPUT=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views.tcl
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/gldpc_engine.gds
 
 # Every check of the sign-off on the routed design
+SIGNOFF_OUT ?= build/signoff/gldpc_engine
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) -j $(SIGNOFF_CORES) --out build/signoff/gldpc_engine
+	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
 
 # The block's own checks on the routed design; each runs, and make reports every failure
-OWN_CHECKS = check-floorplan scan-check xcheck stage-report clock-report shift-check
+OWN_CHECKS = check-floorplan keepout-gds scan-check xcheck stage-report clock-report shift-check
 own-checks:
 	failed=""; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DESIGN=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final.v \

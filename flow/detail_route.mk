@@ -1,0 +1,1 @@
+# Detailed routing and fill-cell settings, read by flow/config.mk; the stock settings for now

@@ -1,0 +1,1 @@
+# Fill, final report and GDS settings, read by flow/config.mk; the stock settings for now

@@ -1,0 +1,1 @@
+# Global routing settings, read by flow/config.mk; the stock settings for now

@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+"""Resume the flow by the content of its inputs, not by file dates.
+
+The stock flow decides what to rebuild by date, and every file of a new checkout is newer
+than the results of an earlier run. Each stage of flow/stages.txt therefore gets a stamp, a
+JSON file under RESULTS/stamps holding the hash of each committed input that it read and of
+the settings given to it.
+
+  stages.py restore RESULTS [--settings TEXT]
+      Walk the stages in order. A stage whose stamp matches its inputs and whose results exist
+      keeps them, and their dates are set after every input, in flow order, so that the stock
+      flow takes them as up to date. From the first stage that does not match, the results and
+      stamps of that stage and of all later ones are removed, so that the flow reruns them.
+  stages.py record RESULTS STAGE [--settings TEXT]
+      Write STAGE's stamp after the stage has run; it fails if the stage left no results.
+
+The settings text carries the make variables that change results (thread count, cell lists)
+and is hashed into the first stage.
+"""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import sys
+import time
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(PROJECT, "flow", "stages.txt")
+
+
+def fail(message):
+    print(f"stages: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_table():
+    """Return [(stage, result patterns, input patterns)] in flow order."""
+    stages = []
+    current = None
+    with open(TABLE) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            words = text.split()
+            if words[0] not in ("results:", "inputs:"):
+                current = [words[0], None, None]
+                stages.append(current)
+                words = words[1:]
+            if current is None or not words or words[0] not in ("results:", "inputs:"):
+                fail(f"{TABLE}:{number}: cannot parse '{text}'")
+            slot = 1 if words[0] == "results:" else 2
+            if current[slot] is not None:
+                fail(f"{TABLE}:{number}: {words[0]} given twice for {current[0]}")
+            current[slot] = words[1:]
+    for stage, results, inputs in stages:
+        if not results or inputs is None:
+            fail(f"{TABLE}: stage {stage} needs results: and inputs:")
+    return stages
+
+
+def rtl_files():
+    with open(os.path.join(PROJECT, "design.json")) as stream:
+        return json.load(stream)["files"]
+
+
+def input_files(patterns):
+    """The committed input files of a stage, relative to the project; each pattern must match."""
+    files = []
+    for pattern in patterns:
+        if pattern == "@rtl":
+            matched = rtl_files()
+        else:
+            matched = sorted(os.path.relpath(path, PROJECT)
+                             for path in glob.glob(os.path.join(PROJECT, pattern)))
+        if not matched:
+            fail(f"input pattern {pattern} matches no file")
+        for path in matched:
+            if not os.path.isfile(os.path.join(PROJECT, path)):
+                fail(f"input {path} is missing")
+        files.extend(matched)
+    return files
+
+
+def digest(path):
+    with open(os.path.join(PROJECT, path), "rb") as stream:
+        return hashlib.sha256(stream.read()).hexdigest()
+
+
+def stamp_of(stage, inputs, settings, first):
+    stamp = {"stage": stage, "inputs": {path: digest(path) for path in input_files(inputs)}}
+    if first:
+        stamp["settings"] = hashlib.sha256(settings.encode()).hexdigest()
+    return stamp
+
+
+def result_files(results_dir, patterns):
+    files = set()
+    for pattern in patterns:
+        files.update(path for path in glob.glob(os.path.join(results_dir, pattern))
+                     if os.path.isfile(path))
+    return sorted(files, key=lambda path: (os.path.getmtime(path), path))
+
+
+def stamp_path(results_dir, stage):
+    return os.path.join(results_dir, "stamps", f"{stage}.json")
+
+
+def changes(old, new):
+    """Names of the inputs or settings that differ between two stamps."""
+    names = [path for path in sorted(set(old.get("inputs", {})) | set(new["inputs"]))
+             if old.get("inputs", {}).get(path) != new["inputs"].get(path)]
+    if old.get("settings") != new.get("settings"):
+        names.append("make settings")
+    return names
+
+
+def restore(results_dir, settings):
+    stages = read_table()
+    newest = 0.0
+    for _, _, inputs in stages:
+        for path in input_files(inputs):
+            newest = max(newest, os.path.getmtime(os.path.join(PROJECT, path)))
+    moment = max(newest, time.time()) + 1.0
+    valid = True
+    for index, (stage, results, inputs) in enumerate(stages):
+        files = result_files(results_dir, results)
+        current = stamp_of(stage, inputs, settings, index == 0)
+        path = stamp_path(results_dir, stage)
+        reason = ""
+        if not valid:
+            reason = "an earlier stage reruns"
+        elif not files:
+            reason = "no results"
+        elif not os.path.exists(path):
+            reason = "no stamp"
+        else:
+            with open(path) as stream:
+                old = json.load(stream)
+            changed = changes(old, current)
+            if changed:
+                reason = "changed: " + " ".join(changed)
+        if not reason:
+            for file in files:
+                os.utime(file, (moment, moment))
+                moment += 0.01
+            print(f"stages: {stage} kept ({len(files)} results)")
+            continue
+        if valid:
+            print(f"stages: {stage} reruns ({reason})")
+        valid = False
+        for file in files:
+            os.remove(file)
+        if os.path.exists(path):
+            os.remove(path)
+        if files:
+            print(f"stages: {stage} results removed ({len(files)} files)")
+
+
+def record(results_dir, stage_name, settings):
+    stages = read_table()
+    for index, (stage, results, inputs) in enumerate(stages):
+        if stage != stage_name:
+            continue
+        if not result_files(results_dir, results):
+            fail(f"stage {stage} left no results in {results_dir}")
+        os.makedirs(os.path.join(results_dir, "stamps"), exist_ok=True)
+        with open(stamp_path(results_dir, stage), "w") as stream:
+            json.dump(stamp_of(stage, inputs, settings, index == 0), stream, indent=1, sort_keys=True)
+            stream.write("\n")
+        print(f"stages: {stage} stamped")
+        return
+    fail(f"no stage {stage_name} in {TABLE}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("action", choices=["restore", "record"])
+    parser.add_argument("results")
+    parser.add_argument("stage", nargs="?")
+    parser.add_argument("--settings", default="")
+    args = parser.parse_args()
+    if args.action == "restore":
+        if args.stage:
+            fail("restore takes no stage")
+        os.makedirs(args.results, exist_ok=True)
+        restore(args.results, args.settings)
+    else:
+        if not args.stage:
+            fail("record needs a stage")
+        record(args.results, args.stage, args.settings)
+
+
+if __name__ == "__main__":
+    main()
