@@ -26,10 +26,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # scan_en and test_mode are static in every mode. Both stay free here, so that the flow times
 # the clock through the ICGs and repairs hold on shift paths. Both arrive with the clock, which
 # bounds test_mode's paths without a functional budget on the reset bypass to the outputs.
+# scan_en reaches the scan flops through a balanced buffer tree (flow/scan.tcl) and is timed
+# at one period, with no exception.
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
-# scan_en changes only between shift and capture and then holds for a shift period, over five
-# functional periods, so its tree to every scan flop gets five cycles.
-set_multicycle_path 5 -setup -from [get_ports scan_en]
-# Keep its hold check at the launch edge.
-set_multicycle_path 4 -hold -from [get_ports scan_en]

@@ -442,6 +442,16 @@ east edge. The keep-out holds no cells and no M1 to M4 shapes.
 
 Pins: the LLR input on the west edge, the decoded output and status on the
 east edge below the keep-out, and clock, reset and scan on the south edge.
+
+The SRAMs keep R0 (and MY for the mirrored ones), not a flip about the x axis.
+Their pins are all on one side edge: the 128 read-data pins from 0 to 37 um up
+the macro, the 128 write-data pins from 39 to 76 um, and the 8 address pins,
+write enable, chip enable and clock from 78 to 84 um. Unflipped, the read bus,
+the widest and the one that feeds the lanes' timed paths, sits at the
+macro's foot, facing the lanes; only the 11 address and control pins are at
+the north end of the channel, and their registers sit there with the loader.
+A flip about the x axis would bring those 11 pins to the foot and push all 128
+read pins 47 to 84 um away from the lanes.
 Signals route on M1 to M7, and M8 and M9 carry power.
 
 Clocking and reset
@@ -453,4 +463,13 @@ lane's stage groups, and their test enable is ``test_mode``. Every flop but the
 reset synchronizer's two has a synchronous reset or none. The synchronizer
 asserts its output asynchronously and releases it after two rising edges of
 ``clk``. With ``test_mode`` at 1 the synchronizer is bypassed. Full scan uses
-16 balanced chains, with the synchronizer's two flops left off.
+16 balanced chains, with the synchronizer's two flops left off. The chains are
+stitched again once the clock tree is built, in clock-leaf order, so that a
+link joins two flops of one leaf wherever it can. ``scan_en`` reaches the
+scan flops through a balanced buffer tree, at most 24 loads a buffer, and is
+timed at one functional period with no exception.
+
+After the tree builder, every early branch is padded with buffer stages until
+each leaf group's mean arrival is within about 15 ps of the latest group's, and
+the SRAM clock pins hang on buffers of their own beside the register-tree
+leaves.

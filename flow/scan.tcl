@@ -126,6 +126,78 @@ proc scan_drop_tie {port_net} {
   }
 }
 
+# Drive the scan enables from the enable net through a balanced buffer tree: the pins are split
+# in halves across the longer side of their box until each group holds at most fanout, each
+# group gets a buffer at its centre, and the buffers' inputs are grouped the same way, level by
+# level, until the enable net itself drives at most fanout. Every pin then sees the same number
+# of buffers, with short wires below each.
+proc scan_enable_split {members fanout} {
+  if {[llength $members] <= $fanout} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_split [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+            [scan_enable_split [lrange $sorted $half end] $fanout]]
+}
+
+proc scan_enable_tree {enable_net iterms fanout} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set members {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend members [list $iterm $x $y]
+  }
+  set level 0
+  set buffers 0
+  while {[llength $members] > $fanout} {
+    set master [$db findMaster [expr {$level == 0 ? "BUFx4_ASAP7_75t_L" : ($level == 1 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L")}]]
+    set next {}
+    set index 0
+    foreach group [scan_enable_split $members $fanout] {
+      set sx 0
+      set sy 0
+      foreach member $group {
+        incr sx [lindex $member 1]
+        incr sy [lindex $member 2]
+      }
+      set x [expr {$sx / [llength $group]}]
+      set y [expr {$sy / [llength $group]}]
+      set name "scan_en_buffer_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm Y] connect $net
+      foreach member $group {
+        set iterm [lindex $member 0]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+      incr buffers
+    }
+    set members $next
+    incr level
+  }
+  foreach member $members {
+    set iterm [lindex $member 0]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $enable_net
+  }
+  utl::info FLW 907 "scan: enable tree of $level levels and $buffers buffers for [llength $iterms] scan enables"
+}
+
 # Stitch the scan flops into balanced chains in serpentine placement order, and write
 # the chains to chain_file, each as "chain INDEX LENGTH" and its flops from scan_in to scan_out.
 # Call it from POST_GLOBAL_PLACE_TCL, after scan_swap_flops has run:
@@ -171,9 +243,11 @@ proc scan_stitch_chains {chain_count band_um chain_file} {
     $enable_term connect $enable
   }
 
+  set enables {}
   foreach entry $ordered {
-    [[lindex $entry 3] findITerm SE] connect $enable
+    lappend enables [[lindex $entry 3] findITerm SE]
   }
+  scan_enable_tree $enable $enables 24
 
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
   set chains {}
@@ -247,5 +321,186 @@ proc scan_stitch_chains {chain_count band_um chain_file} {
     }
   }
   close $stream
+  utl::info FLW 913 "scan: chains written to $chain_file"
+}
+
+# Stitch the chains again once the clock tree is built, in clock-leaf order: the flops of one
+# leaf net follow each other, so that nearly every link joins two flops of one branch and sees
+# only that branch's small skew as hold. The leaf nets are visited in serpentine order of their
+# flops' centre, and the flops of a leaf in serpentine placement order. The chains keep their
+# ports and lengths: each starts on the net that fed its first scan input and ends on its
+# scan_out buffer. Call it from POST_CTS_TCL before timing repair:
+#   scan_restitch_by_leaf 16 10.8 $::env(RESULTS_DIR)/scan_chains.txt
+proc scan_restitch_by_leaf {chain_count band_um chain_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {int($band_um * $dbu)}]
+
+  # Chain heads and tails as the flow left them
+  set heads {}
+  set tails {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    if {$in_term eq "NULL" || [$in_term getNet] eq "NULL"} {
+      utl::error FLW 914 "scan: no net on scan_in\[$chain\]"
+    }
+    # Follow the port through its buffers to the net that feeds a scan input
+    set net [$in_term getNet]
+    set head ""
+    for {set step 0} {$step < 8 && $head eq ""} {incr step} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set head $net
+          break
+        }
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {$head eq ""} {
+        if {$next eq "" || $next eq "NULL"} {
+          break
+        }
+        set net $next
+      }
+    }
+    if {$head eq ""} {
+      utl::error FLW 915 "scan: scan_in\[$chain\] reaches no scan input"
+    }
+    set tail [$block findInst "scan_out_buffer_$chain"]
+    if {$tail eq "NULL"} {
+      utl::error FLW 916 "scan: no scan_out_buffer_$chain"
+    }
+    lappend heads $head
+    lappend tails $tail
+  }
+
+  # Group the scan flops by the net on their clock pin
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      utl::error FLW 917 "scan: [$inst getName] has no clock"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend groups [$clock getName] [list $x $y [$inst getName] $inst]
+  }
+
+  # Order the groups by their centre, and the flops inside each, in serpentine bands
+  set keyed {}
+  dict for {name members} $groups {
+    set sx 0
+    set sy 0
+    foreach member $members {
+      incr sx [lindex $member 0]
+      incr sy [lindex $member 1]
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    set row [expr {$cy / (4 * $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$cx : $cx}] $name]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    set flops {}
+    foreach member [dict get $groups [lindex $entry 2]] {
+      lassign $member x y name inst
+      set row [expr {$y / $band}]
+      lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $name $inst]
+    }
+    foreach flop [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]] {
+      lappend ordered [lindex $flop 3]
+    }
+  }
+  set total [llength $ordered]
+  set base [expr {$total / $chain_count}]
+  set extra [expr {$total % $chain_count}]
+
+  # Take every scan input off its net, and drop buffers left driving nothing
+  set dangling {}
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    set net [$si getNet]
+    if {$net ne "NULL"} {
+      $si disconnect
+      lappend dangling $net
+    }
+  }
+  set removed 0
+  while {[llength $dangling] > 0} {
+    set net [lindex $dangling 0]
+    set dangling [lrange $dangling 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getName] in [lmap tail $tails {$tail getName}]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend dangling $input
+    }
+  }
+
+  # Link the chains again
+  set index 0
+  set links 0
+  set crossings 0
+  set stream [open $chain_file w]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set previous [lindex $heads $chain]
+    set previous_clock ""
+    puts $stream "chain $chain $length"
+    for {set step 0} {$step < $length} {incr step} {
+      set inst [lindex $ordered $index]
+      incr index
+      [$inst findITerm SI] connect $previous
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      if {$step > 0} {
+        incr links
+        if {$clock ne $previous_clock} {
+          incr crossings
+        }
+      }
+      set previous_clock $clock
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]__qn"]
+        $qn connect $previous
+      }
+      puts $stream [$inst getName]
+    }
+    set tail [lindex $tails $chain]
+    set a [$tail findITerm A]
+    $a disconnect
+    $a connect $previous
+    lassign [$inst getLocation] x y
+    $tail setLocation $x $y
+  }
+  close $stream
+  utl::info FLW 918 "scan: $total flops stitched again into $chain_count chains by clock leaf, $crossings of $links links between leaves, $removed buffers removed"
   utl::info FLW 913 "scan: chains written to $chain_file"
 }

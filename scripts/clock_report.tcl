@@ -55,6 +55,9 @@ foreach net [$block getNets] {
 if {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
+  # Clock nets route on M4 to M7 (the platform's MIN_CLK_ROUTING_LAYER), so estimate them at
+  # M5's resistance, as the tree builder does, rather than the platform's clock figure
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 utl::info FLW 945 "clock report: corner $::env(CORNER), [expr {$routed ? {extracted} : {estimated}}] parasitics"
