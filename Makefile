@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RESULTS = $(WORK_HOME)/results/asap7/gldpc_engine/base
 REPORTS = $(WORK_HOME)/reports/asap7/gldpc_engine/base
 
-.PHONY: restore synth outline floorplan place cts grt route ci-place check-floorplan report-place image-place signoff-early clean-flow
+.PHONY: restore synth outline floorplan place cts grt route eco ci-place check-floorplan report-place image-place signoff-early clean-flow
 
 # Flow stages, resumed by content: each stage is stamped with the hashes of its committed
 # inputs (flow/stages.txt), and a run starts at the first stage whose inputs changed
@@ -50,6 +50,12 @@ route: grt
 	$(ORFS) route
 	$(call stamp,route)
 
+# Setup and hold repair on the routed database, written as 5_route.odb for the finish
+include flow/eco.mk
+eco: route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call stamp,eco)
+
 # The outline from the synthesized area, as flow/outline.tcl derived the fixed numbers in
 # flow/floorplan.mk
 outline:
@@ -61,7 +67,7 @@ clean-flow:
 
 # Checks
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-SCAN_CHAINS ?= 16
+SCAN_CHAIN_COUNT ?= 16
 CHECK_DESIGN ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
 CHECK_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit -threads 1
 
@@ -75,7 +81,7 @@ ci-place: floorplan
 # Floorplan targets on the placed design, after global placement if no detailed one exists,
 # or on CHECK_DESIGN (a database or a DEF)
 check-floorplan:
-	DESIGN=$(CHECK_DESIGN) SYNTH_STAT=$(REPORTS)/synth_stat.txt CONFIG=flow/config.mk CHAINS=$(SCAN_CHAINS) \
+	DESIGN=$(CHECK_DESIGN) SYNTH_STAT=$(REPORTS)/synth_stat.txt CONFIG=flow/floorplan.mk CHAINS=$(SCAN_CHAIN_COUNT) \
 		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # Sign-off's early checks on the placed design

@@ -31,7 +31,7 @@ CHECKS_FAST_LIBS ?= $(call checks_libs,FF)
 CHECKS_OPENROAD = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -exit -threads $(CHECKS_THREADS)
 
-.PHONY: scan-check stage-report clone-fanout clock-report shift-check
+.PHONY: keepout-gds scan-check stage-report clone-fanout clock-report shift-check
 
 # Scan shift through every chain
 scan-check:
@@ -71,3 +71,8 @@ shift-check:
 	cd $(CHECKS_DIR)/shift && DB=$(notdir $(SHIFT_DB)) LIBS='$(CHECKS_FAST_LIBS)' SDC=$(CURDIR)/constraints/shift.sdc \
 		EXTRA_SDC='$(abspath $(SHIFT_EXTRA_SDC))' REPORT=shift_check.txt \
 		$(CHECKS_OPENROAD) -log shift_check.log $(CURDIR)/scripts/shift_timing_check.tcl
+
+# No M1 to M4 shape in the 30 x 30 um keep-out of the final GDS
+KEEPOUT_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+keepout-gds:
+	klayout -b -zz -r $(CURDIR)/scripts/check_keepout_gds.py -rd gds=$(KEEPOUT_GDS) -rd size=30

@@ -30,7 +30,7 @@ early:
 ci: model-test lane-test function ci-place early check-floorplan
 
 # Fill, GDS and the final database
-final: route
+final: eco
 	$(ORFS) finish
 	$(call stamp,finish)
 

@@ -247,11 +247,39 @@ if { ![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer
 }
 verdict "signal layers M1 to M7" $problems
 
-# Densities: both lanes below 60% and within 8 points of each other
+# Densities: both lanes below 60% and within 8 points of each other, counting the cells that
+# placement and repair put there, not the fillers and decaps of the fill step
+proc fill_area { boxes } {
+  set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set width [expr { min($x2, [$bbox xMax] / $dbu) - max($x1, [$bbox xMin] / $dbu) }]
+      set height [expr { min($y2, [$bbox yMax] / $dbu) - max($y1, [$bbox yMin] / $dbu) }]
+      if { $width > 0 && $height > 0 } {
+        set area [expr { $area + $width * $height }]
+      }
+    }
+  }
+  return $area
+}
 set problems {}
 set densities [dict create]
 foreach lane {u_lane0 u_lane1} {
-  lassign [box_density [dict get $plan lanes $lane]] cells free density
+  set boxes [dict get $plan lanes $lane]
+  lassign [box_density $boxes] cells free density
+  set fill [fill_area $boxes]
+  if { $fill > 0 } {
+    puts [format "floorplan: %s holds %.1f um2 of fillers and decaps, left out" $lane $fill]
+    set cells [expr { $cells - $fill }]
+    set density [expr { $cells / $free }]
+  }
   dict set densities $lane $density
   puts [format "floorplan: %s %.1f um2 of cells in %.1f um2, %.1f%%" $lane $cells $free [expr { 100 * $density }]]
   if { $density >= 0.60 } {

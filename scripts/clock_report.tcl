@@ -79,11 +79,101 @@ foreach pin [all_registers -clock_pins] {
     lappend register_pins $pin
   }
 }
+# Registers on functional port paths: captured from an input or launching to an output,
+# leaving out the clock, reset, test and scan ports
+set port_registers {}
+set functional_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^scan_out} [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+# Walk the netlist from each input forward, and from each output backward, through
+# combinational cells, and keep the registers where the walks stop
+proc sequential_inst {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]}]
+}
+set port_cells {}
+set visited [dict create]
+set frontier {}
+foreach port $functional_inputs {
+  set term [$block findBTerm [get_full_name $port]]
+  if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+    lappend frontier [$term getNet]
+  }
+}
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $visited $net]} {
+    continue
+  }
+  dict set visited $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[sequential_inst $inst]} {
+      lappend port_cells [$inst getName]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+set visited [dict create]
+set frontier {}
+foreach port $functional_outputs {
+  set term [$block findBTerm [get_full_name $port]]
+  if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+    lappend frontier [$term getNet]
+  }
+}
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $visited $net]} {
+    continue
+  }
+  dict set visited $net 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[sequential_inst $inst]} {
+    lappend port_cells [$inst getName]
+    continue
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend frontier [$input getNet]
+    }
+  }
+}
+set port_cells [lsort -unique $port_cells]
+foreach pin $register_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [lsearch -sorted -exact $port_cells [[$iterm getInst] getName]] >= 0} {
+    lappend port_registers $pin
+  }
+}
+
 set lines {}
 lappend lines "Clock tree of [$block getName] at corner $::env(CORNER) from $::env(DB)"
 lappend lines "insertion is the late arrival of the rising clock at a sink, skew the spread of insertion over a group"
 set unclocked {}
-foreach {group pins} [list registers $register_pins macros $macro_pins] {
+foreach {group pins} [list registers $register_pins "port registers" $port_registers macros $macro_pins] {
   if {[llength $pins] == 0} {
     utl::error FLW 946 "clock report: no $group on the clock"
   }
@@ -118,6 +208,9 @@ foreach {group pins} [list registers $register_pins macros $macro_pins] {
   lappend lines [format "latest %s %.1f ps" $last_pin $last_late]
   set mean($group) [expr {$total / [llength $arrivals]}]
 }
+lappend lines ""
+lappend lines "\[port registers against all registers\]"
+lappend lines [format "mean insertion difference %.1f ps" [expr {$mean(port registers) - $mean(registers)}]]
 lappend lines ""
 lappend lines "\[macros against registers\]"
 lappend lines [format "mean insertion difference %.1f ps" [expr {$mean(macros) - $mean(registers)}]]
