@@ -1,7 +1,8 @@
 # ECO on the routed database
 #
-# Repairs the setup and hold misses left after detailed routing, on extracted parasitics at
-# both corners, and routes the changed nets again. It reads the route stage's database
+# Puts back a buffer at each port that lost one, repairs slew, capacitance and fanout, then
+# the setup and hold misses left after detailed routing, on extracted parasitics at both
+# corners, and routes the changed nets again. It reads the route stage's database
 # (5_3_fillcell.odb) and writes 5_route.odb, which the finishing stage fills, reports and
 # streams out. make eco runs it through the flow's environment (its run target), and
 # make signoff repeats it from a clean checkout. Settings: ECO_HOLD_MARGIN and
@@ -29,20 +30,15 @@ proc eco_extract { spef } {
   }
 }
 
+# Slack in ps: the timer's commands return seconds
 proc eco_report { title } {
   utl::info FLW 982 [format "eco: %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $title \
-    [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
-    [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 }
 
 eco_extract $spef
 eco_report "routed"
-if {[sta::worst_slack_cmd max] >= $setup_margin && [sta::worst_slack_cmd min] >= $hold_margin} {
-  utl::info FLW 983 "eco: nothing to repair"
-  file delete $spef
-  orfs_write_db $output
-  exit 0
-}
 
 # Remember every cell with its master, so that only new and resized cells move and only
 # their nets are routed again
@@ -53,6 +49,64 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A buffer at every signal port: repair can take a port's buffer away (run 02 lost four on
+# scan inputs), so put one back where a port meets logic directly
+proc eco_buffer_ports { } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    lassign [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]] x y
+    set name "eco_port_buffer_$added"
+    if { [$bterm getIoType] eq "INPUT" } {
+      set bare 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+          set bare 1
+        }
+      }
+      if { !$bare } {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block "${name}_net"]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $out
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+    } else {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block "${name}_net"]
+      $bterm disconnect
+      $bterm connect $out
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 985 "eco: buffer $name on port [$bterm getName]"
+    incr added
+  }
+  return $added
+}
+set port_buffers [eco_buffer_ports]
+global_connect
+
+# Slew, capacitance and fanout on the extracted parasitics, then timing
+repair_design -verbose
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
   -skip_last_gasp -verbose
 
