@@ -1,13 +1,6 @@
 # ECO on the routed database
-#
-# Puts back a buffer at each port that lost one, repairs slew, capacitance and fanout, then
-# the setup and hold misses left after detailed routing, on extracted parasitics at both
-# corners, and routes the changed nets again. It reads the route stage's database
-# (5_3_fillcell.odb) and writes 5_route.odb, which the finishing stage fills, reports and
-# streams out. make eco runs it through the flow's environment (its run target), and
-# make signoff repeats it from a clean checkout. Settings: ECO_HOLD_MARGIN and
-# ECO_SETUP_MARGIN in ps (flow/eco.mk).
 
+# Read the route stage's result; the finish stage takes 5_route.odb from here
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1

@@ -54,8 +54,10 @@ write-views:
 
 # Every check of the sign-off on the routed design
 SIGNOFF_OUT ?= build/signoff/gldpc_engine
+# The run of make signoff writes its figures to runs/signoff.csv, which the record check reads
+SIGNOFF_RECORD ?= --record
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
 # The block's own checks on the routed design; each runs, and make reports every failure
 OWN_CHECKS = check-floorplan keepout-gds scan-check xcheck stage-report clock-report shift-check

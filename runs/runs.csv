@@ -9,3 +9,8 @@ full_01,global placement,,,,,,,"diverged (GPL-0305) once scan_en was tied to all
 full_02,detailed placement,-0.044,-2.951,,,,8444,"scan flops stitched in 16 chains of 539 and 540, lanes 52.5% and 52.5%"
 full_02,clock tree,-0.001,-0.001,-0.026,,,,"11,579 hold buffers, most on chain links"
 full_02,global route,0.002,0.000,0.014,0,,9090,"no overflow, 70,087 cells, SLVT 23.0%"
+full_02,detailed route,,,,,0,,"29,561 markers at the first pass to 0 after six passes, 1 h 42 min at 8 threads, 24.8 GB"
+full_02,sign-off,-0.054,-0.205,0.006,,0,9090,"SIGNOFF FAIL: slew on 73 D pins, 4 scan inputs without port buffer, clock slew 125 ps at TT; IR 1.55% VDD, 2.68% VSS"
+full_03,clock tree (margin 20),0.000,0.000,0.016,,,8832,"run 03a: register skew 27.0 ps at SS, 7,780 hold buffers, 6,094 of them on scan inputs"
+full_03,clock tree,0.000,0.000,0.003,,,8360,"register skew 26.9 ps at SS and 34.9 ps at FF, 1,304 hold buffers, 59,431 cells"
+full_03,global route,0.006,0.000,0.008,0,,,"no overflow, 23.69% of the resources, 115 hold buffers"

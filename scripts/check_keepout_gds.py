@@ -1,9 +1,4 @@
-# Keep-out check on the GDS: no shape on M1 to M4 (drawing, pin or label) may touch the
-# interior of the square keep-out at the die's northeast corner, fill and cells included.
-# Run with KLayout:
-#   klayout -b -zz -r scripts/check_keepout_gds.py -rd gds=FILE -rd size=30
-# The die is the bounding box of the top cell's DIEAREA (235/0) or BOUNDARY (100/0) shapes.
-# Exits 1 on a shape in the keep-out, and 2 when it cannot decide (no file, no die).
+# Keep-out check on the GDS
 
 import sys
 
@@ -18,6 +13,8 @@ def fail(code, message):
     sys.exit(code)
 
 
+# Run as: klayout -b -zz -r scripts/check_keepout_gds.py -rd gds=FILE -rd size=30
+# Exit 1 on a shape in the keep-out, 2 when the layout cannot be judged
 def main():
     try:
         path = gds

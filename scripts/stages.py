@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Resume the flow by the content of its inputs, not by file dates.
-
-The stock flow decides what to rebuild by date, and every file of a new checkout is newer
-than the results of an earlier run. Each stage of flow/stages.txt therefore gets a stamp, a
-JSON file under RESULTS/stamps holding the hash of each committed input that it read and of
-the settings given to it.
-
-  stages.py restore RESULTS [--settings TEXT]
-      Walk the stages in order. A stage whose stamp matches its inputs and whose results exist
-      keeps them, and their dates are set after every input, in flow order, so that the stock
-      flow takes them as up to date. From the first stage that does not match, the results and
-      stamps of that stage and of all later ones are removed, so that the flow reruns them.
-  stages.py record RESULTS STAGE [--settings TEXT]
-      Write STAGE's stamp after the stage has run; it fails if the stage left no results.
-
-The settings text carries the make variables that change results (thread count, cell lists)
-and is hashed into the first stage.
-"""
+"""Flow stages resumed by content."""
 
 import argparse
 import glob
@@ -117,6 +100,8 @@ def changes(old, new):
     return names
 
 
+# Keep each stage whose stamp matches its inputs, dated after them in flow order, and remove
+# the results of the first stage that does not match and of every later one
 def restore(results_dir, settings):
     stages = read_table()
     newest = 0.0
@@ -176,7 +161,9 @@ def record(results_dir, stage_name, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description="Stamp flow stages by the hashes of their inputs (record), or keep the "
+                    "results of unchanged stages and remove the rest (restore).")
     parser.add_argument("action", choices=["restore", "record"])
     parser.add_argument("results")
     parser.add_argument("stage", nargs="?")
