@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RESULTS = $(WORK_HOME)/results/asap7/gldpc_engine/base
 REPORTS = $(WORK_HOME)/reports/asap7/gldpc_engine/base
 
-.PHONY: restore synth outline floorplan place cts grt route eco ci-place check-floorplan report-place image-place signoff-early clean-flow
+.PHONY: restore resume-plan synth outline floorplan place cts grt route eco ci-place check-floorplan report-place image-place image-final signoff-early clean-flow
 
 # Flow stages, resumed by content: each stage is stamped with the hashes of its committed
 # inputs (flow/stages.txt), and a run starts at the first stage whose inputs changed
@@ -25,6 +25,10 @@ stamp = $(STAGES) record $(RESULTS) $(1) --settings '$(FLOW_SETTINGS)'
 
 restore:
 	$(STAGES) restore $(RESULTS) --settings '$(FLOW_SETTINGS)'
+
+# The stages that a run would keep and rerun, without touching the results
+resume-plan:
+	$(STAGES) plan $(RESULTS) --settings '$(FLOW_SETTINGS)'
 
 synth: restore
 	$(ORFS) synth
@@ -102,6 +106,11 @@ image-place:
 	DEF=$(RESULTS)/3_place.def PNG=$(REPORTS)/3_place.png PLATFORM_DIR=$(PLATFORM_DIR) \
 		klayout -b -zz -r scripts/layout_image.py
 
+
+# Routed layout picture from the final GDS
+image-final:
+	GDS=$(RESULTS)/6_final.gds PNG=$(REPORTS)/6_final.png \
+		klayout -b -zz -r scripts/gds_image.py
 
 # Model, bench, sign-off and own checks
 include $(sort $(wildcard mk/*.mk))

@@ -102,7 +102,7 @@ def changes(old, new):
 
 # Keep each stage whose stamp matches its inputs, dated after them in flow order, and remove
 # the results of the first stage that does not match and of every later one
-def restore(results_dir, settings):
+def restore(results_dir, settings, dry_run=False):
     stages = read_table()
     newest = 0.0
     for _, _, inputs in stages:
@@ -128,14 +128,19 @@ def restore(results_dir, settings):
             if changed:
                 reason = "changed: " + " ".join(changed)
         if not reason:
+            if dry_run:
+                print(f"stages: {stage} would be kept ({len(files)} results)")
+                continue
             for file in files:
                 os.utime(file, (moment, moment))
                 moment += 0.01
             print(f"stages: {stage} kept ({len(files)} results)")
             continue
         if valid:
-            print(f"stages: {stage} reruns ({reason})")
+            print(f"stages: {stage} {'would rerun' if dry_run else 'reruns'} ({reason})")
         valid = False
+        if dry_run:
+            continue
         for file in files:
             os.remove(file)
         if os.path.exists(path):
@@ -162,18 +167,22 @@ def record(results_dir, stage_name, settings):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Stamp flow stages by the hashes of their inputs (record), or keep the "
-                    "results of unchanged stages and remove the rest (restore).")
-    parser.add_argument("action", choices=["restore", "record"])
+        description="Stamp flow stages by the hashes of their inputs (record), keep the "
+                    "results of unchanged stages and remove the rest (restore), or only say "
+                    "which stages a run would keep and which it would rerun (plan).")
+    parser.add_argument("action", choices=["restore", "plan", "record"])
     parser.add_argument("results")
     parser.add_argument("stage", nargs="?")
     parser.add_argument("--settings", default="")
     args = parser.parse_args()
-    if args.action == "restore":
+    if args.action in ("restore", "plan"):
         if args.stage:
-            fail("restore takes no stage")
-        os.makedirs(args.results, exist_ok=True)
-        restore(args.results, args.settings)
+            fail(f"{args.action} takes no stage")
+        if args.action == "plan":
+            restore(args.results, args.settings, dry_run=True)
+        else:
+            os.makedirs(args.results, exist_ok=True)
+            restore(args.results, args.settings)
     else:
         if not args.stage:
             fail("record needs a stage")
