@@ -437,7 +437,8 @@ proc scan_restitch_by_leaf {chain_count band_um chain_file} {
   while {[llength $dangling] > 0} {
     set net [lindex $dangling 0]
     set dangling [lrange $dangling 1 end]
-    if {[llength [$net getBTerms]] > 0} {
+    # Keep the chain heads: a port buffer's output drives only the first scan input
+    if {[llength [$net getBTerms]] > 0 || $net in $heads} {
       continue
     }
     set loads 0
