@@ -143,3 +143,133 @@ No overflow on any layer (run 02: 22.96%, also none). The repair after global
 route took setup from -68.9 ps (``u_lane0/u_solver_low/solve_look_y_mag[0]``)
 to +6.1 ps by eight resizes and two buffers, and hold from -15.9 ps to
 +8.0 ps with 115 buffers.
+
+Detailed route and the ECO
+--------------------------
+
+Detailed routing took 1 h 39 min with eight threads at 24.4 GB, and ended with
+no violation and no antenna violation:
+
+.. code-block:: text
+
+   Number of violations = 29909, 4894, 3745, 134, 6, 5, 5, 0
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) then read 5.5 ps worse setup
+and 6.9 ps of hold on its own extraction, put buffers back on four scan inputs,
+fixed 8 slew nets, 1 setup and 13 hold endpoints, and rerouted 43 nets. Its
+detailed route failed, however:
+
+.. code-block:: text
+
+   [INFO FLW-0982] eco: routed: setup WNS -24.4 ps TNS -65.1 ps, hold WNS -6.9 ps TNS -6.9 ps
+   [INFO FLW-0984] eco: 22 new or resized cells, 43 nets routed again
+       Completing 60% with 1414477 violations.
+       Completing 80% with 1910226 violations.
+
+A second try on a copy, stopped after its first pass, read 871,407 markers at
+40%. The router reads the guides of all 616,571 nets and routes them again over
+the wires that are already there; the cause is not settled. Both were
+stopped, and run 03 went to the finish with the route stage's own database
+as ``5_route.odb`` (the stock flow's copy), so no ECO is in it.
+
+Sign-off
+--------
+
+``signoff run`` with every check in both modes, on ``build/flow``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gldpc_engine (not signed off): 20 passed; failed: structure, drc,
+   electrical, constrained; open: routing, lvs, slack, clocks; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": scan_in[12], scan_in[13], scan_in[15], scan_in[7]
+   fail opens: 4 of 59577 signal nets open: net7421 (u_lane1/u_bank/gen_row[0].u_row/bank_mag[74]$_DFF_P_/SI on V1 at
+        170.991 77.643 um does not reach u_chan0/u_mem/wd_in[35]), ...
+   fail endpoints/func: 4 endpoints are unconstrained: u_lane1/u_bank/gen_row[0].u_row/bank_mag[74]$_DFF_P_/SI, ...
+   fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[10], scan_in[3], scan_in[5], scan_in[9]
+   fail slew/func/SS: 81 pins over; worst u_lane0/u_extrinsic/u_cg_unit/u_icg/SE 0.3558 ns (at most 0.32)
+   fail slew/func/FF: 12 pins over; worst u_lane0/u_bank/gen_row[6].u_row/bank_mag[12]$_DFF_P_/D 0.3329 ns (at most 0.32)
+   fail setup/func/SS: -0.02438 ns (at least 0), u_lane0/u_solver_high/look_x[0]$_DFF_P_/QN to
+        u_lane0/u_solver_high/solve_look_x_mag[3]$_DFF_P_/D; 4 of 18086 endpoints miss, by 0.06512 ns in all
+   fail hold/func/FF: -0.000806 ns (at least 0), u_rot_read/lane_ext[41]$_DFF_P_/QN to
+        u_lane0/u_input/input_port_llr[24]$_DFF_P_/SI; 1 of 18085 endpoints miss
+   fail slew/func/TT: 92.639 ps (at most 60), u_lane0/u_bank/gen_row[3].u_row/bank_mag[12]$_DFF_P_/CLK; 4 of 8628 pins over
+   fail pending/*: nothing fails under the pending row gldpc_engine:drc: remove the row
+
+The first three lines have one cause. The restitch took every scan input off
+its net and then removed each buffer left driving nothing, and for four chains
+that was the scan_in port buffer, whose output net was the chain's head: the
+four first scan inputs were then joined to freed nets that the database gave
+to other signals. The four other port-buffer misses are ports whose buffer the
+repairs removed. The fix (commit after this run) keeps the chain heads, and
+the ECO's port buffering covers the rest; both go into run 04.
+
+.. list-table:: Sign-off figures, run 02 against run 03
+   :header-rows: 1
+
+   * - figure
+     - run 02
+     - run 03
+   * - setup slack, func: SS / TT / FF
+     - -54.2 / +191.5 / +261.5 ps
+     - -24.4 / +184.5 / +261.7 ps
+   * - hold slack, func and shift: SS / TT / FF
+     - +27.8 / +19.0 / +5.7 ps
+     - +0.6 / +2.0 / -0.8 ps
+   * - clock skew, port skew (sign-off)
+     - 104.3 ps, 39.5 ps
+     - 81.7 ps, 38.4 ps
+   * - clock slew at TT, pins over 60 ps
+     - 125.3 ps, 12
+     - 92.6 ps, 4
+   * - slew over the limit at SS
+     - 73 pins
+     - 81 pins (the test_mode tree and bank rows)
+   * - router violations, judged DRC, antennas
+     - 0, 0, 0
+     - 0, 0, 0
+   * - static IR drop, VDD / VSS
+     - 1.55% / 2.68%
+     - 1.56% / 2.69%
+   * - power on the workload (estimate)
+     - 70.6 mW
+     - 71.3 mW (clock 8.9, macros 40.2)
+   * - cells, cell area, utilization after route
+     - 70,087, 9,089.5 um2, 61.0%
+     - 59,568, 8,376.5 um2, 58.2%
+   * - Vt shares after route (LVT / RVT / SLVT)
+     - 24.5 / 52.6 / 23.0% (at global route)
+     - 29.4 / 43.6 / 27.0%
+   * - wire, vias
+     - 393,258 um, 732,406
+     - 406,996 um, 695,347
+
+The drop is mostly on VSS because the bump model gives VSS 32 feed points
+against VDD's 54; the SRAMs' locked powers (40.2 mW of the 71.3) make up more
+than half of the current.
+
+Own checks
+----------
+
+On run 03's ``6_final.odb`` and GDS: the floorplan check passes the outline,
+keep-out, pins, supply pins, macros, routing layers and lane densities (55.8%
+and 55.4% without fillers and decaps) and fails the chains; the GDS keep-out
+check passes; the four-state check passes in 60 s; the scan shift and the
+shift check fail on the four broken chains, and the shift check reads a worst
+SI hold of -37.1 ps where sign-off reads -0.8 ps. The stage report puts every
+stage at 70.5 to 76.2% but lane 1's solve at 67.7%.
+
+The clock report on extracted parasitics reads 81.6 ps of register skew at SS
+(insertion 226 to 308 ps, mean 282 ps) and 48.4 ps at FF, against 26.9 ps at the
+tree stage on placement parasitics, where M5 was assumed for every clock wire.
+The 161 port registers spread by 46.3 ps at SS, and sign-off's port skew is
+38.4 ps. The balance therefore has to be judged, and finished, on routed
+parasitics.
+
+The keep-out checks were shown failing on run 02's final database with a
+filler placed in the keep-out (``cell keepout_probe in the keep-out``) and on a
+copy of its GDS with one M2 rectangle there (``FAIL, 1 M1 to M4 shapes in the
+keep-out``, exit 1); a missing GDS exits 2.

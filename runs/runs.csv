@@ -14,3 +14,6 @@ full_02,sign-off,-0.054,-0.205,0.006,,0,9090,"SIGNOFF FAIL: slew on 73 D pins, 4
 full_03,clock tree (margin 20),0.000,0.000,0.016,,,8832,"run 03a: register skew 27.0 ps at SS, 7,780 hold buffers, 6,094 of them on scan inputs"
 full_03,clock tree,0.000,0.000,0.003,,,8360,"register skew 26.9 ps at SS and 34.9 ps at FF, 1,304 hold buffers, 59,431 cells"
 full_03,global route,0.006,0.000,0.008,0,,,"no overflow, 23.69% of the resources, 115 hold buffers"
+full_03,detailed route,,,,,0,,"29,909 markers at the first pass to 0 after eight passes, 1 h 39 min at 8 threads, 24.4 GB"
+full_03,ECO,-0.024,-0.065,-0.007,,,,"stopped: its detailed route reached 1.9 million markers at 80% of the first pass"
+full_03,sign-off,-0.024,-0.065,-0.001,,0,8377,"SIGNOFF FAIL: 4 chains broken by the restitch, slew on 81 pins, clock slew 92.6 ps at TT; skew 81.7 ps, IR 1.56% VDD, 2.69% VSS"

@@ -7,64 +7,83 @@ decisions a beat and a status word. It is one flat hard block on ASAP7 at
 889 ps (1.125 GHz at SS), with two SISO lanes, four 256x128 single-port SRAMs
 and two 128x64 two-port register files.
 
-![placed layout, full run 02](runs/full_01_place.png)
+![routed layout, full run 03](runs/full_03_route.png)
 
-Placed layout of full run 02: the four SRAMs in two pin-facing pairs on the
-north edge, lane 0 (blue) and lane 1 (orange) over the south strip and the
-east region, the lane stores on the south edge and the keep-out (hatched) at
-the northeast corner.
+Routed layout of full run 03, signal metals M2 (blue) to M7 (grey): the four
+SRAMs in two pin-facing pairs on the north edge, the lanes over the south strip
+and the east region, the lane stores on the south edge, and the 30 x 30 um
+keep-out at the northeast corner, where only the M5 to M7 grid crosses.
 
 ## Targets and results
 
-Figures from the typical-only SRAM views, under their 10% derate, are
-estimates. "function" is `make function` (sign-off's design, bench, coverage
-and mutant checks on the RTL); the runs are recorded in `runs/`.
+Figures come from the runs recorded in `runs/`, at commit e9a4276 and the
+commits before it (run 03's flow) unless a row says otherwise. Every path through an
+SRAM rests on the macros' typical views under a 10% derate, and power and IR drop
+on their locked powers, so those figures are estimates. "function" is
+`make function` (sign-off's design, bench, coverage and mutant checks on the RTL).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 889 ps, slack >= 0 | +67.3 ps after placement with scan, +19.5 ps after the tree (estimates) | place_03 |
-| | | +2.5 ps after global route, with the earlier scan_en budget (estimate) | full_02 |
-| hold at FF | slack >= 0 | -26.4 ps after the tree, +13.9 ps after global route (estimates) | place_03, full_02 |
-| half-iteration | <= 584 cycles | 564 in every run | function |
-| SISO latency | <= 56 cycles | 53 in every run | function |
+| clock at SS, setup | 889 ps, slack >= 0 | -24.4 ps on 4 endpoints after route (sign-off, func) | full_03 |
+| hold at FF | slack >= 0 | -0.8 ps on 1 scan input (sign-off, func and shift) | full_03 |
+| half-iteration | <= 584 cycles | 564 | function |
+| SISO latency | <= 56 cycles | 53 | function |
 | four-iteration frame | <= 4,672 cycles | 4,512 | function, workload run |
 | coded throughput | >= 1.97 Gb/s | 2.04 Gb/s (8,192 / (4,512 x 0.889 ns)) | function, workload run |
-| size | about 48,000 cells, ceiling 96,000 | 57,558 at synthesis with `LANES = 2` | synth_01 |
-| SLVT share | <= 35% of cells | 34.6% at synthesis, 23.0% after global route | synth_01, full_02 |
-| outline | 1.25:1 at 54% | 178.63 x 143.10 um die, 53.96% at the start | place_02 |
-| keep-out | no cells, no M1 to M4 in 30 x 30 um NE | held by the floorplan check | place_02 |
-| scan | 16 balanced chains | 16 chains of 539 and 540 flops, 8,626 in all | full_02 |
+| size | about 48,000 cells, ceiling 96,000 | 57,552 at synthesis, 59,568 after route | synth_01, full_03 |
+| SLVT share | <= 35% of cells | 27.0% after route | full_03 |
+| outline | 1.25:1 at 54%, die at most 25,570 um2 | 178.632 x 143.100 um (25,562 um2), 53.96% at the start | full_03 |
+| keep-out | no cells, no M1 to M4 in 30 x 30 um NE | none, on the final database and in the GDS | full_03 |
+| scan | 16 balanced chains | 16 chains of 539 and 540; 4 of them broken in run 03 by the restitch fault | full_03 |
 | clock gates on the lane pipelines | present | 158 ICGs | synth_01 |
-| stage worst paths | 70 to 100% of the period after route | 78.2 to 85.3% at global route; not yet after detailed route | full_02 |
+| stage worst paths after route | 70 to 100% of the period at SS | 70.5 to 76.2%, but lane 1 solve 67.7% | full_03 |
 | coverage | 90% lines and branches | 100% lines, 98.0% branches | function |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function |
-| clock skew at port registers | 30 ps from the mean (kit rule) | 162 ps skew over the registers at SS | full_02 |
-| static IR drop | <= 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not run on a routed design | |
+| clock tree | 60 ps clock slew at TT, port registers near their mean | 92.6 ps on 4 pins; port skew 38.4 ps, register skew 81.7 ps | full_03 |
+| static IR drop | <= 3% per rail | VDD 1.56%, VSS 2.69% | full_03 |
+| routing, DRC, antennas | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations | full_03 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL | full_03 |
 
 ## What is closed and what is open
 
-The design is not signed off.
+The design is not signed off. Run 03, the full-size design with the balanced
+clock tree, went through detailed route, fill, GDS, the views, a whole
+`signoff run` in both modes and the own checks. Its verdict is SIGNOFF FAIL
+(runs/full_03.rst).
 
 Closed: the specification, interface document, review table and integration
-notes; the bit-exact model and its vectors; the full RTL at `LANES = 2`; the
-testbench, whose twelve runs pass with coverage and mutants in CI; the
-four-state reset check on the synthesized netlist; the constraints by mode;
-the flow through placement on the designed floorplan with scan flops, clock
-gates, OCV and uncertainty, within 5% of the period at SS; and the clock tree
-and global route of full run 02 with no overflow.
+notes; the bit-exact model and its vectors; the RTL, frozen (below); the
+testbench, with coverage and mutants in CI; the constraints by mode, with
+`scan_en` timed at one period and no exception; the flow from RTL to GDS and
+the hand-off views, resumed by content; the clock tree's gated and free
+branches balanced at the tree stage (26.9 ps at SS on placement parasitics,
+1,304 hold buffers where run 02 needed 11,579); global and detailed routing
+clean; static IR drop under 3% on both rails; the keep-out, with a GDS check.
 
-Open, each in `signoff/pending` with its figure: detailed routing of full run
-02 was still running when this state landed, so there is no GDS, no hand-off
-view and no whole sign-off run yet; the clock tree's skew over the registers
-(162 ps) is far above the port skew rule; and shift-mode hold on the chain
-links at FF (-39.4 ps before the route's repair). The static IR drop with the
-bump model of the integration notes, the stage report after detailed route,
-the cloning step's report and the RTL freeze are not done. `make signoff`
-holds the whole chain (route, fill, GDS, views, `signoff run` and the own
-checks) but has not been run to its end. The flow's five-cycle window on `scan_en` rests on
-the test protocol, which holds `scan_en` for a shift period around each
-change; no proof or bench assertion covers it yet.
+Open, each in `signoff/pending` with its figure:
+
+- the restitch fault of run 03, which broke four chains (unread scan inputs,
+  four opens, four unconstrained scan inputs, failing scan checks); it is fixed
+  in the flow, and run 04 carries the fix but was not finished when this state
+  landed;
+- setup at SS (-24.4 ps) and hold at FF (-0.8 ps), slew on the test_mode tree
+  and bank rows (81 pins at SS) and four port buffers; the ECO stage repairs all
+  of them on the routed database, but its detailed route did not converge
+  (1.9 million markers), so run 04 widens the repair margins ahead of route
+  instead;
+- clock-pin slew at TT (92.6 ps on 4 pins) and register skew after route
+  (81.7 ps at SS, against 26.9 ps on placement parasitics at the tree stage),
+  which says the tree must be balanced on routed parasitics;
+- lane 1's solve stage at 67.7% of the period, under the 70% floor, the same
+  path in runs 02 and 03.
+
+RTL freeze: the RTL is frozen at commit a4224cb, the last change under `rtl/`;
+runs 02 and 03 used it unchanged, and nothing in their reports calls for an RTL
+change. The outline is fixed in `flow/floorplan.mk` at the 178.632 x 143.100 um
+die that `flow/outline.tcl` derived from synthesis 01, and the floorplan check
+reports the frozen netlist's starting utilization against 54% (53.96%). From
+here on, an RTL change needs a reason from a report, a review or a failing
+test, stated in its commit.
 
 ## Layout of the repository
 
@@ -106,7 +125,16 @@ Other targets:
 
 | target | does |
 |---|---|
-| `make place`, `make cts`, `make route` | the flow up to that stage, into `build/flow` |
-| `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run` and the block's own scripts |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco` | the flow up to that stage, into `build/flow` |
+| `make final`, `make views` | fill, final report and GDS; then the hand-off views (GDS, LEF, Liberty at SS and FF written one corner a session from an SDC without drivers, netlist, SPEF, SDC of each mode) into `build/views` |
+| `make signoff` | every stage to GDS and the views, `signoff run` in both modes with `--record`, and the block's own checks |
+| `make resume-plan` | which stages the next run keeps and which it reruns |
+| `make image-final` | the routed layout picture from the final GDS |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make xcheck`, `make scan-check`, `make stage-report`, `make clock-report`, `make shift-check` | the block's own checks |
+| `make check-floorplan`, `make keepout-gds`, `make xcheck`, `make scan-check`, `make stage-report`, `make clock-report`, `make shift-check` | the block's own checks |
+
+Each flow stage is stamped with the hashes of the committed files that it
+reads (`flow/stages.txt`). A run keeps the results of every stage whose inputs
+are unchanged, even in a new checkout whose files are all newer, and starts at
+the first stage whose inputs changed. To reuse an earlier run, link `build`
+to the folder that holds it before you run `make`.
