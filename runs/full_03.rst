@@ -167,8 +167,12 @@ detailed route failed, however:
        Completing 80% with 1910226 violations.
 
 A second try on a copy, stopped after its first pass, read 871,407 markers at
-40%. The router reads the guides of all 616,571 nets and routes them again over
-the wires that are already there; the cause is not settled. Both were
+40%. The router reads the guides of all 616,571 nets. A probe with no edit at
+all, only ``remove_fillers`` and an empty ``global_route -start_incremental`` /
+``-end_incremental`` pair on the same database, changed the guides of 6,390 of
+the 59,541 routed nets, so the incremental global route moves guides away from
+wires that stay in place, which would explain the markers; this is not yet
+proven. Both were
 stopped, and run 03 went to the finish with the route stage's own database
 as ``5_route.odb`` (the stock flow's copy), so no ECO is in it.
 
@@ -273,3 +277,75 @@ The keep-out checks were shown failing on run 02's final database with a
 filler placed in the keep-out (``cell keepout_probe in the keep-out``) and on a
 copy of its GDS with one M2 rectangle there (``FAIL, 1 M1 to M4 shapes in the
 keep-out``, exit 1); a missing GDS exits 2.
+
+Stage report after route
+------------------------
+
+``make stage-report`` on run 03's ``6_final.odb``, at SS on extracted
+parasitics with the flow's constraints. Share is the data arrival at the
+stage register less the launch clock's arrival, over the 889 ps period. The
+script exits with an error on lane 1's solve stage, the only one outside the
+70 to 100% window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - stage
+     - startpoint
+     - endpoint
+     - path delay
+     - share
+   * - u_lane0
+     - sort
+     - ``u_lane0/u_input/hard[7]$_DFF_P_/QN``
+     - ``u_lane0/u_sort/sort_pre_mag[7]$_DFF_P_/D``
+     - 645.8 ps
+     - 72.6%
+   * - u_lane0
+     - solve
+     - ``u_lane0/solve_pattern[2]$_SDFFE_PP0P_/QN``
+     - ``u_lane0/u_solver_high/solve_log_s1[4]$_DFF_P_/D``
+     - 644.6 ps
+     - 72.5%
+   * - u_lane0
+     - select
+     - ``u_lane0/u_select/select_low_best[16]$_DFF_P_/QN``
+     - ``u_lane0/u_select/gap[0]$_SDFF_PP1_/D``
+     - 672.6 ps
+     - 75.7%
+   * - u_lane0
+     - extrinsic
+     - ``u_lane0/u_store/u_mem/rdata_out[23]``
+     - ``u_lane0/u_extrinsic/extr_sum[30]$_DFF_P_/D``
+     - 636.4 ps
+     - 71.6%
+   * - u_lane1
+     - sort
+     - ``u_lane1/u_input/hard[1]$_DFF_P_/QN``
+     - ``u_lane1/u_sort/sort_pre_mag[11]$_DFF_P_/D``
+     - 626.9 ps
+     - 70.5%
+   * - u_lane1
+     - solve
+     - ``u_lane1/solve_pattern[0]$_SDFFE_PP0P_/QN``
+     - ``u_lane1/u_solver_high/solve_log_base[6]$_DFF_P_/D``
+     - 601.7 ps
+     - 67.7%
+   * - u_lane1
+     - select
+     - ``u_lane1/u_select/select_low_best[19]$_DFF_P_/QN``
+     - ``u_lane1/u_select/gap[0]$_SDFF_PP1_/D``
+     - 677.2 ps
+     - 76.2%
+   * - u_lane1
+     - extrinsic
+     - ``u_lane1/u_store/u_mem/rdata_out[23]``
+     - ``u_lane1/u_extrinsic/extr_sum[30]$_DFF_P_/D``
+     - 636.2 ps
+     - 71.6%
+
+Lane 1's solve stage is 43 ps shorter than lane 0's on the same RTL: its worst
+path ends at ``solve_log_base`` rather than ``solve_log_s1``. Both lanes have
+the same logic, so the difference comes from placement and sizing. It stays
+open.
