@@ -349,3 +349,23 @@ Lane 1's solve stage is 43 ps shorter than lane 0's on the same RTL: its worst
 path ends at ``solve_log_base`` rather than ``solve_log_s1``. Both lanes have
 the same logic, so the difference comes from placement and sizing. It stays
 open.
+
+The setup miss
+--------------
+
+Sign-off's worst path at SS starts at a scan flop of the smallest size that
+drives a long net:
+
+.. code-block:: text
+
+   0.4037 ^ u_lane0/u_solver_high/look_x[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   3 25.4918 0.3297 0.1853 0.5890 ^ u_lane0/u_solver_high/look_x[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   4 10.6138 0.2041 0.2043 0.7933 v u_lane0/u_solver_high/_2086_/Y (INVx1_ASAP7_75t_R)
+   ...
+   1.2246 ^ u_lane0/u_solver_high/solve_look_x_mag[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The flop's output carries 25.5 fF at 330 ps of slew and takes 185 ps. The
+repairs cannot size it, because ``DONT_USE_CELLS`` keeps ``SDF*`` away from
+synthesis and so from every resizer step too, and the swap leaves every scan
+flop at SDFHx1. Freeing SDFHx2 to SDFHx4 for the resizer is the fix for the
+next run; it changes the make settings, so the whole flow reruns.
