@@ -22,10 +22,31 @@ Clock and reset
 ---------------
 
 ``clk`` is the only clock. The block's Liberty views give the clock latency to
-its registers, so balance the top's tree to that insertion delay. ``rst_n``
-is asynchronous at the pin and is synchronized inside with two flops, so no
-timing to ``clk`` is required on it beyond its bounded delay. Hold ``rst_n``
-low for at least 4 clock cycles.
+its registers, so balance the top's tree to that insertion delay. In full run
+03 sign-off read the mean clock arrival at the registers, from the ``clk`` pin
+with its assumed driver, as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at the registers
+   * - SS
+     - 369 ps
+   * - TT
+     - 271 ps
+   * - FF
+     - 217 ps
+
+The SRAM clock pins hang on the register tree and arrive within a few ps of
+the registers' mean. These figures move with each run, so take them from the
+views of the run that you integrate.
+
+``rst_n`` is asynchronous at the pin and is synchronized inside with two
+flops, so no timing to ``clk`` is required on it beyond its bounded delay.
+Hold ``rst_n`` low for at least 4 clock cycles. The value of each output in
+reset, and what reset drops, are given in the interface document, section
+Reset.
 
 Port timing
 -----------
@@ -68,3 +89,56 @@ Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the
 south edge, shifted with ``test_mode = 1`` and ``scan_en = 1`` at up to
 200 MHz. The scan flops have only an inverting output, so each chain inverts
 once per flop. Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
+
+Chains 0 to 13 hold 539 flops and chains 14 and 15 hold 540, 8,626 in all;
+only the reset synchronizer's two flops are off the chains. The flow writes the
+order of each chain, from ``scan_in`` to ``scan_out``, to ``scan_chains.txt``
+in its results, and your pattern tool needs that file. The chains are stitched
+after the clock tree in clock-leaf order, so their order changes with every
+run.
+
+To shift, set ``test_mode = 1`` and then ``scan_en = 1``, and keep both for the
+whole shift. ``scan_en`` reaches every scan flop through a balanced buffer tree
+and is timed at one functional period, so a capture cycle may follow the last
+shift edge at full speed.
+
+Configuration
+-------------
+
+The block takes its decoding parameters (the iteration count and the α and β
+factors of each half-iteration) in
+three-beat configuration packets on the LLR input, with no side port. The
+interface document, section Configuration packets, gives the format and what
+the block does with a malformed packet.
+
+Views and estimates
+-------------------
+
+``make views`` builds the block to GDS and writes, into ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``gldpc_engine.gds``
+   * - abstract
+     - ``gldpc_engine.lef``
+   * - timing at SS and FF
+     - ``gldpc_engine_ss.lib``, ``gldpc_engine_ff.lib``
+   * - netlist
+     - ``gldpc_engine.v``
+   * - parasitics
+     - ``gldpc_engine.spef``
+   * - constraints of each mode
+     - ``gldpc_engine_func.sdc``, ``gldpc_engine_shift.sdc``
+
+Each Liberty view is written in a tool session with only its own corner
+loaded, from the functional constraints without input drivers, so the arcs
+hold neither the other corner's delays nor the driver's.
+
+The SRAMs have timing views at the typical corner only. Every arc and check
+through them in the block's views, and every block figure that rests on them,
+is an estimate under a 10% derate. The power and IR-drop figures rest on the
+SRAMs' stated powers and are estimates as well.

@@ -369,3 +369,23 @@ repairs cannot size it, because ``DONT_USE_CELLS`` keeps ``SDF*`` away from
 synthesis and so from every resizer step too, and the swap leaves every scan
 flop at SDFHx1. Freeing SDFHx2 to SDFHx4 for the resizer is the fix for the
 next run; it changes the make settings, so the whole flow reruns.
+
+Scan enable at one period
+-------------------------
+
+With the flow's constraints at SS on extracted parasitics, the worst path from
+``scan_en`` (budget 0 at the registers' mean clock arrival) reaches a scan
+enable through the port buffer and the three tree levels in 162 ps and meets
+the period with 560 ps to spare:
+
+.. code-block:: text
+
+    7.4  289.4 v scan_en (in)
+   28.4  317.8 v wire7412/Y (BUFx12f_ASAP7_75t_R)
+   34.3  352.1 v scan_en_buffer_2_0/Y (BUFx12_ASAP7_75t_L)
+   37.0  389.0 v scan_en_buffer_1_13/Y (BUFx8_ASAP7_75t_L)
+   55.4  444.4 v scan_en_buffer_0_218/Y (BUFx4_ASAP7_75t_L)
+        560.0   slack (MET)
+
+Sign-off holds ``scan_en`` constant in both modes, so this reading comes from
+a scratch session, not from a committed check.
