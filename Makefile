@@ -4,9 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES ?= 8
 
-# Keep the platform's list and add DFFHQx4, which has no scan twin. The platform
-# overwrites this variable, so it only takes effect from make's command line.
-DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The platform's list without SDF*, plus DFFHQx4, which has no scan twin. Synthesis maps no
+# scan flop either way, and the repairs must be free to size the SDFHx1 that the scan swap
+# leaves (run 03 missed setup at an SDFHx1 driving 25 fF). The platform overwrites this
+# variable, so it only takes effect from make's command line.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \

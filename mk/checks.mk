@@ -1,7 +1,7 @@
 # Physical-design and scan checks
 
 FLOW_HOME ?= /opt/orfs/flow
-DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 CHECKS_RESULTS ?= $(WORK_HOME)/results/asap7/gldpc_engine/base
 CHECKS_DIR ?= $(CURDIR)/build/checks
 CHECKS_THREADS ?= 4
