@@ -70,7 +70,9 @@ Open, each in `signoff/pending` with its figure:
   and bank rows (81 pins at SS) and four port buffers; the ECO stage repairs all
   of them on the routed database, but its detailed route did not converge
   (1.9 million markers), so run 04 widens the repair margins ahead of route
-  instead;
+  instead. The worst setup path starts at an SDFHx1 that no repair could size
+  while SDF* was a don't-use cell; the flow now lets the repairs size scan
+  flops, which takes effect from the next run;
 - clock-pin slew at TT (92.6 ps on 4 pins) and register skew after route
   (81.7 ps at SS, against 26.9 ps on placement parasitics at the tree stage),
   which says the tree must be balanced on routed parasitics;
