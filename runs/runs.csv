@@ -17,3 +17,7 @@ full_03,global route,0.006,0.000,0.008,0,,,"no overflow, 23.69% of the resources
 full_03,detailed route,,,,,0,,"29,909 markers at the first pass to 0 after eight passes, 1 h 39 min at 8 threads, 24.4 GB"
 full_03,ECO,-0.024,-0.065,-0.007,,,,"stopped: its detailed route reached 1.9 million markers at 80% of the first pass"
 full_03,sign-off,-0.024,-0.065,-0.001,,0,8377,"SIGNOFF FAIL: 4 chains broken by the restitch, slew on 81 pins, clock slew 92.6 ps at TT; skew 81.7 ps, IR 1.56% VDD, 2.69% VSS"
+full_04,clock tree,,,,,,,"register skew 25.1 ps at SS on placement parasitics, 1,612 hold buffers, chain heads kept"
+full_04,global route,0.031,0.000,0.010,0,,,"no overflow, 23.87% of the resources, 145 hold buffers"
+full_04,detailed route,,,,,0,,"29,723 markers at the first pass to 0"
+full_04,sign-off,0.012,0.000,-0.004,,0,8414,"SIGNOFF FAIL: hold -3.9 ps on 2 scan inputs, 2 port buffers, clock slew 96 ps at TT, port skew 59.4 ps; IR 1.69% VDD, 2.68% VSS"

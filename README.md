@@ -7,77 +7,72 @@ decisions a beat and a status word. It is one flat hard block on ASAP7 at
 889 ps (1.125 GHz at SS), with two SISO lanes, four 256x128 single-port SRAMs
 and two 128x64 two-port register files.
 
-![routed layout, full run 03](runs/full_03_route.png)
+![routed layout, full run 04](runs/full_04_route.png)
 
-Routed layout of full run 03, signal metals M2 (blue) to M7 (grey): the four
+Routed layout of full run 04, signal metals M2 (blue) to M7 (grey): the four
 SRAMs in two pin-facing pairs on the north edge, the lanes over the south strip
 and the east region, the lane stores on the south edge, and the 30 x 30 um
 keep-out at the northeast corner, where only the M5 to M7 grid crosses.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, at commit e9a4276 and the
-commits before it (run 03's flow) unless a row says otherwise. Every path through an
-SRAM rests on the macros' typical views under a 10% derate, and power and IR drop
-on their locked powers, so those figures are estimates. "function" is
+Figures come from full run 04 (runs/full_04.rst), made with the flow at
+commit abcc033, unless a row says otherwise. Every path through an SRAM rests
+on the macros' typical views under a 10% derate, and power and IR drop on
+their locked powers, so those figures are estimates. "function" is
 `make function` (sign-off's design, bench, coverage and mutant checks on the RTL).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 889 ps, slack >= 0 | -24.4 ps on 4 endpoints after route (sign-off, func) | full_03 |
-| hold at FF | slack >= 0 | -0.8 ps on 1 scan input (sign-off, func and shift) | full_03 |
+| clock at SS, setup | 889 ps, slack >= 0 | +11.6 ps after route (sign-off, both modes) | full_04 |
+| hold at FF | slack >= 0 | -3.9 ps on 2 scan inputs (sign-off, both modes) | full_04 |
 | half-iteration | <= 584 cycles | 564 | function |
 | SISO latency | <= 56 cycles | 53 | function |
 | four-iteration frame | <= 4,672 cycles | 4,512 | function, workload run |
 | coded throughput | >= 1.97 Gb/s | 2.04 Gb/s (8,192 / (4,512 x 0.889 ns)) | function, workload run |
-| size | about 48,000 cells, ceiling 96,000 | 57,552 at synthesis, 59,568 after route | synth_01, full_03 |
+| size | about 48,000 cells, ceiling 96,000 | 57,552 at synthesis, 59,988 after route | synth_01, full_04 |
 | SLVT share | <= 35% of cells | 27.0% after route | full_03 |
-| outline | 1.25:1 at 54%, die at most 25,570 um2 | 178.632 x 143.100 um (25,562 um2), 53.96% at the start | full_03 |
-| keep-out | no cells, no M1 to M4 in 30 x 30 um NE | none, on the final database and in the GDS | full_03 |
-| scan | 16 balanced chains | 16 chains of 539 and 540; 4 of them broken in run 03 by the restitch fault | full_03 |
+| outline | 1.25:1 at 54%, die at most 25,570 um2 | 178.632 x 143.100 um (25,562 um2), 53.96% at the start | full_04 |
+| keep-out | no cells, no M1 to M4 in 30 x 30 um NE | none, on the final database and in the GDS | full_04 |
+| scan | 16 balanced chains | 16 chains of 539 and 540, all shifting | full_04 |
 | clock gates on the lane pipelines | present | 158 ICGs | synth_01 |
-| stage worst paths after route | 70 to 100% of the period at SS | 70.5 to 76.2%, but lane 1 solve 67.7% | full_03 |
+| stage worst paths after route | 70 to 100% of the period at SS | 70.5 to 76.2%, but the solve stages at 69.4% and 67.7% | full_04 |
 | coverage | 90% lines and branches | 100% lines, 98.0% branches | function |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function |
-| clock tree | 60 ps clock slew at TT, port registers near their mean | 92.6 ps on 4 pins; port skew 38.4 ps, register skew 81.7 ps | full_03 |
-| static IR drop | <= 3% per rail | VDD 1.56%, VSS 2.69% | full_03 |
-| routing, DRC, antennas | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations | full_03 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL | full_03 |
+| clock tree | 60 ps clock slew at TT, port registers within 44.5 ps of their mean | 96.0 ps on 23 pins; port skew 59.4 ps on 2 of 193 | full_04 |
+| slew, capacitance, fanout | within the limits | met; 2 scan inputs without a port buffer | full_04 |
+| static IR drop | <= 3% per rail | VDD 1.69%, VSS 2.68% | full_04 |
+| routing, DRC, antennas, LVS | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_04 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL | full_04 |
 
 ## What is closed and what is open
 
-The design is not signed off. Run 03, the full-size design with the balanced
+The design is not signed off. Run 04, the full-size design with the balanced
 clock tree, went through detailed route, fill, GDS, the views, a whole
-`signoff run` in both modes and the own checks. Its verdict is SIGNOFF FAIL
-(runs/full_03.rst).
+`signoff run` in both modes and the own checks. Its verdict is SIGNOFF FAIL.
 
 Closed: the specification, interface document, review table and integration
 notes; the bit-exact model and its vectors; the RTL, frozen (below); the
 testbench, with coverage and mutants in CI; the constraints by mode, with
 `scan_en` timed at one period and no exception; the flow from RTL to GDS and
-the hand-off views, resumed by content; the clock tree's gated and free
-branches balanced at the tree stage (26.9 ps at SS on placement parasitics,
-1,304 hold buffers where run 02 needed 11,579); global and detailed routing
+the hand-off views, resumed by content; setup at SS; slew and capacitance; the
+scan chains in clock-leaf order; global and detailed routing, DRC and LVS
 clean; static IR drop under 3% on both rails; the keep-out, with a GDS check.
 
 Open, each in `signoff/pending` with its figure:
 
-- the restitch fault of run 03, which broke four chains (unread scan inputs,
-  four opens, four unconstrained scan inputs, failing scan checks); it is fixed
-  in the flow, and run 04 carries the fix but was not finished when this state
-  landed;
-- setup at SS (-24.4 ps) and hold at FF (-0.8 ps), slew on the test_mode tree
-  and bank rows (81 pins at SS) and four port buffers; the ECO stage repairs all
-  of them on the routed database, but its detailed route did not converge
-  (1.9 million markers), so run 04 widens the repair margins ahead of route
-  instead. The worst setup path starts at an SDFHx1 that no repair could size
-  while SDF* was a don't-use cell; the flow now lets the repairs size scan
-  flops, which takes effect from the next run;
-- clock-pin slew at TT (92.6 ps on 4 pins) and register skew after route
-  (81.7 ps at SS, against 26.9 ps on placement parasitics at the tree stage),
-  which says the tree must be balanced on routed parasitics;
-- lane 1's solve stage at 67.7% of the period, under the 70% floor, the same
-  path in runs 02 and 03.
+- hold at FF (-3.9 ps on 2 scan inputs) and two scan inputs whose port buffer a
+  repair removed; the ECO stage repairs both on the routed database, but its
+  detailed route does not converge (1.9 million markers on run 03), so
+  `make signoff` does not reach its end by itself;
+- clock-pin slew at TT (96.0 ps on 23 pins) and port skew (59.4 ps on 2 port
+  registers), both in lane 0's bank rows: the tree is balanced on placement
+  parasitics, and register skew after route is 98.5 ps;
+- the solve stages at 69.4% and 67.7% of the period, under the 70% floor;
+- the own shift check, which reads SI hold some 30 ps worse than sign-off.
+
+The flow also lets the repairs size scan flops from the next run on (run 03's
+worst setup path started at an SDFHx1 that no repair could size).
 
 RTL freeze: the RTL is frozen at commit a4224cb, the last change under `rtl/`;
 runs 02 and 03 used it unchanged, and nothing in their reports calls for an RTL
