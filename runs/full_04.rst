@@ -114,3 +114,67 @@ What is left is small, and the routed-database ECO would close the hold and
 port-buffer misses, but its detailed route does not converge. The clock slew
 and port skew come from lane 0's bank rows, whose leaf nets were balanced on
 placement parasitics; the next step is to balance on routed parasitics.
+
+Stage report after route
+------------------------
+
+``make stage-report`` on run 04's ``6_final.odb``, at SS on extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - stage
+     - startpoint
+     - endpoint
+     - path delay
+     - share
+   * - u_lane0
+     - sort
+     - ``u_lane0/u_input/hard[7]$_DFF_P_/QN``
+     - ``u_lane0/u_sort/sort_pre_mag[7]$_DFF_P_/D``
+     - 645.8 ps
+     - 72.6%
+   * - u_lane0
+     - solve
+     - ``u_lane0/solve_pattern[2]$_SDFFE_PP0P_/QN``
+     - ``u_lane0/u_solver_high/solve_log_s1[4]$_DFF_P_/D``
+     - 616.7 ps
+     - 69.4%
+   * - u_lane0
+     - select
+     - ``u_lane0/u_select/select_low_best[4]$_DFF_P_/QN``
+     - ``u_lane0/u_select/gap[0]$_SDFF_PP1_/D``
+     - 658.3 ps
+     - 74.0%
+   * - u_lane0
+     - extrinsic
+     - ``u_lane0/u_store/u_mem/rdata_out[23]``
+     - ``u_lane0/u_extrinsic/extr_sum[30]$_DFF_P_/D``
+     - 636.4 ps
+     - 71.6%
+   * - u_lane1
+     - sort
+     - ``u_lane1/u_input/hard[1]$_DFF_P_/QN``
+     - ``u_lane1/u_sort/sort_pre_mag[11]$_DFF_P_/D``
+     - 627.1 ps
+     - 70.5%
+   * - u_lane1
+     - solve
+     - ``u_lane1/solve_pattern[0]$_SDFFE_PP0P_/QN``
+     - ``u_lane1/u_solver_high/solve_log_base[6]$_DFF_P_/D``
+     - 601.9 ps
+     - 67.7%
+   * - u_lane1
+     - select
+     - ``u_lane1/u_select/select_low_best[19]$_DFF_P_/QN``
+     - ``u_lane1/u_select/gap[0]$_SDFF_PP1_/D``
+     - 677.2 ps
+     - 76.2%
+   * - u_lane1
+     - extrinsic
+     - ``u_lane1/u_store/u_mem/rdata_out[23]``
+     - ``u_lane1/u_extrinsic/extr_sum[30]$_DFF_P_/D``
+     - 636.2 ps
+     - 71.6%
