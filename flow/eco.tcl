@@ -104,8 +104,19 @@ if { $edits } {
   set port_buffers [port_buffer_guard eco_port_buffer]
   global_connect
 
-  # Slew, capacitance and fanout on the extracted parasitics, then timing
-  repair_design -verbose
+  # Slew, capacitance and fanout, counted by the timer on the extracted parasitics.
+  # repair_design itself reads no SPEF (EST-0027: it falls back to wire load models), so
+  # on run 07's routed database it added two buffers for three slew misses that the
+  # extracted parasitics and sign-off did not have, and the detailed route that followed
+  # took the whole design again. It runs only where the extraction shows a miss.
+  set drv [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  set line "extracted: [lindex $drv 0] slew, [lindex $drv 1] capacitance, [lindex $drv 2] fanout violations"
+  utl::info FLW 989 "eco: $line"
+  lappend ::gldpc_eco::lines $line
+  if { [lindex $drv 0] + [lindex $drv 1] + [lindex $drv 2] > 0 } {
+    repair_design -verbose
+  }
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -skip_last_gasp -verbose
 }
