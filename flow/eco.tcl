@@ -65,6 +65,19 @@ if { !$edits } {
 eco_extract $spef
 eco_report "routed"
 
+# Slew, capacitance and fanout misses, counted by the timer on the extracted parasitics
+# before anything is edited (counted after remove_fillers, the fanout count crashed in
+# CheckFanouts::check). repair_design itself reads no SPEF (EST-0027: it falls back to wire
+# load models), so on run 07's routed database it added two buffers for three slew misses
+# that neither the extraction nor sign-off had, and the detailed route that followed took
+# the whole design again. It runs only where the extraction shows a miss.
+set drv [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
+set drv_misses [expr {[lindex $drv 0] + [lindex $drv 1] + [lindex $drv 2]}]
+set line "extracted: [lindex $drv 0] slew, [lindex $drv 1] capacitance, [lindex $drv 2] fanout violations"
+utl::info FLW 989 "eco: $line"
+lappend ::gldpc_eco::lines $line
+
 # Give the session the route stage's settings: layer ranges and adjustment, pin access and
 # the detailed router's arguments. Without them an empty incremental global route moved the
 # guides of 6,390 nets and the detailed route diverged (run 03).
@@ -104,17 +117,8 @@ if { $edits } {
   set port_buffers [port_buffer_guard eco_port_buffer]
   global_connect
 
-  # Slew, capacitance and fanout, counted by the timer on the extracted parasitics.
-  # repair_design itself reads no SPEF (EST-0027: it falls back to wire load models), so
-  # on run 07's routed database it added two buffers for three slew misses that the
-  # extracted parasitics and sign-off did not have, and the detailed route that followed
-  # took the whole design again. It runs only where the extraction shows a miss.
-  set drv [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
-  set line "extracted: [lindex $drv 0] slew, [lindex $drv 1] capacitance, [lindex $drv 2] fanout violations"
-  utl::info FLW 989 "eco: $line"
-  lappend ::gldpc_eco::lines $line
-  if { [lindex $drv 0] + [lindex $drv 1] + [lindex $drv 2] > 0 } {
+  # Slew, capacitance and fanout, on the counts taken after the extraction
+  if { $drv_misses > 0 } {
     repair_design -verbose
   }
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
