@@ -65,12 +65,14 @@ if { !$edits } {
 eco_extract $spef
 eco_report "routed"
 
-# Slew, capacitance and fanout misses, counted by the timer on the extracted parasitics
-# before anything is edited (counted after remove_fillers, the fanout count crashed in
-# CheckFanouts::check). repair_design itself reads no SPEF (EST-0027: it falls back to wire
-# load models), so on run 07's routed database it added two buffers for three slew misses
-# that neither the extraction nor sign-off had, and the detailed route that followed took
-# the whole design again. It runs only where the extraction shows a miss.
+# Slew, capacitance and fanout misses, counted by the timer on the extracted parasitics before
+# anything is edited. The fanout count needs report_check_types to set up its check first:
+# called on its own it crashed in CheckFanouts::check (signal 11). repair_design itself reads
+# no SPEF (EST-0027: it falls back to wire load models), so on run 07's routed database it
+# added two buffers for three slew misses that neither the extraction nor sign-off had, and
+# the detailed route that followed took the whole design again. It runs only where the
+# extraction shows a miss.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 set drv [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   [sta::max_fanout_violation_count]]
 set drv_misses [expr {[lindex $drv 0] + [lindex $drv 1] + [lindex $drv 2]}]
