@@ -141,57 +141,75 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Take up the wires of every net on a new or resized cell
+# With edits on and no new or resized cell, the session leaves placement and wires alone:
+# global_route -end_incremental takes up the wires of every net even when no guide moves
+# (run 07's routed database: design_is_routed false after it, with no edit made), and the
+# detailed route would then redo the whole design. The empty ECO (ECO_EDITS=0) still runs
+# the whole path, since it is the test of that path.
+set keep_wires [expr {$edits && [llength $changed] == 0}]
 set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+set moved 0
+if { $keep_wires } {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+} else {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take up the wires of every net on a new or resized cell
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-log_cmd pin_access {*}$access_args
-global_route -end_incremental
-
-# Take up the wires of every other net whose guides moved, since the detailed router cannot
-# keep a wire that leaves its guides
-set guides_after [eco_guides]
-set moved 0
-dict for {name boxes} $guides_after {
-  if { [dict exists $nets $name] } {
-    continue
-  }
-  if { ![dict exists $guides_before $name] || [dict get $guides_before $name] ne $boxes } {
-    set net [$block findNet $name]
-    if { [$net getWire] ne "NULL" } {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set nets $name $net
-    incr moved
+  }
+  log_cmd pin_access {*}$access_args
+  global_route -end_incremental
+
+  # Take up the wires of every other net whose guides moved, since the detailed router cannot
+  # keep a wire that leaves its guides
+  set guides_after [eco_guides]
+  dict for {name boxes} $guides_after {
+    if { [dict exists $nets $name] } {
+      continue
+    }
+    if { ![dict exists $guides_before $name] || [dict get $guides_before $name] ne $boxes } {
+      set net [$block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set nets $name $net
+      incr moved
+    }
   }
 }
-set line "[llength $changed] new or resized cells, [expr {[dict size $nets] - $moved}] nets on them, $moved other nets with moved guides, [dict size $nets] nets routed again"
+set bare 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr bare
+  }
+}
+set line "[llength $changed] new or resized cells, [expr {[dict size $nets] - $moved}] nets on them, $moved other nets with moved guides, [dict size $nets] nets taken up, $bare nets without wires before the detailed route"
 utl::info FLW 984 "eco: $line"
 lappend ::gldpc_eco::lines $line
 
 # Route on the route stage's threads, then repair antennas as the route stage does. A session
 # of its own routes the whole design again (1 h 38 min on run 04), so an ECO that changed no
-# cell and no guide keeps the route stage's wires instead.
+# cell keeps the route stage's wires instead.
 set_thread_count $::env(ROUTE_THREADS)
 set ::gldpc_eco::routed [clock seconds]
 set rounds 0
-if { [llength $changed] == 0 && [dict size $nets] == 0 } {
+if { $keep_wires } {
   utl::info FLW 988 "eco: nothing changed, the route stage's wires are kept"
   lappend ::gldpc_eco::lines "nothing changed: the route stage's wires are kept"
 } else {
