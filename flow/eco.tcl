@@ -109,6 +109,11 @@ foreach inst [$block getInsts] {
 }
 set guides_before [eco_guides]
 remove_fillers
+# Pin access on the cells as they stand, before the incremental route starts: run inside it,
+# pin_access marks every net dirty, and global_route -end_incremental then routes all 60,726
+# nets again and takes up their wires (run 07's routed database, with no edit made), so the
+# detailed route redid the whole design. New cells get their access in the detailed route.
+log_cmd pin_access {*}$access_args
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -141,11 +146,8 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-# With edits on and no new or resized cell, the session leaves placement and wires alone:
-# global_route -end_incremental takes up the wires of every net even when no guide moves
-# (run 07's routed database: design_is_routed false after it, with no edit made), and the
-# detailed route would then redo the whole design. The empty ECO (ECO_EDITS=0) still runs
-# the whole path, since it is the test of that path.
+# With edits on and no new or resized cell, the session leaves placement and wires alone.
+# The empty ECO (ECO_EDITS=0) still runs the whole path, since it is the test of that path.
 set keep_wires [expr {$edits && [llength $changed] == 0}]
 set nets [dict create]
 set moved 0
@@ -173,7 +175,6 @@ if { $keep_wires } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  log_cmd pin_access {*}$access_args
   global_route -end_incremental
 
   # Take up the wires of every other net whose guides moved, since the detailed router cannot
