@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Each finding below was fixed in the plan or
 in the specification, and each has the test or run that covers it. Cycle
 numbers count from the cycle that presents a check's first read address. A
-second review of the plan added case S1. Cases C1 to C7 came from the full
+second review of the plan added case S1. Cases C1 to C8 came from the full
 runs during closure, each from a run record, and are handled in the same way.
 
 .. list-table::
@@ -158,3 +158,19 @@ runs during closure, each from a run record, and are handled in the same way.
      - The LEF's M1 to M4 obstructions are cut around the keep-out.
      - The LEF keep-out check, failing on run 04's LEF and passing on the new
        one.
+   * - C8
+     - The ECO stage's detailed route redid the whole design (1 h 38 min on
+       run 04, with no edit). Two causes, read from run 07's ECO:
+       ``repair_design`` reads no SPEF and counted three slew misses on wire
+       load models that the extraction did not have, and ``pin_access`` run
+       inside the incremental global route marked every net dirty, so
+       ``global_route -end_incremental`` took up the wires of all 60,726 nets.
+     - high
+     - The timer counts slew, capacitance and fanout misses on the extracted
+       parasitics, and ``repair_design`` runs only on a miss. Pin access runs
+       before the incremental route starts. An ECO that changes no cell keeps
+       placement and wires as they are.
+     - The ECO on run 07's routed database: no edit, wires kept (3 min); and
+       with a hold margin of 8 ps forced, 37 hold buffers and 198 nets
+       without wires before the detailed route. The ECO stage of the release
+       run.

@@ -97,7 +97,8 @@ ECO stage and the second finish
 
 ``make signoff`` was then started in the clone. It kept every stage through
 the route and ran the ECO stage, which on extracted parasitics found no setup
-or hold miss but three slew misses, and added two buffers:
+or hold miss; its ``repair_design`` found three slew misses and added two
+buffers:
 
 .. code-block:: text
 
@@ -119,8 +120,12 @@ commit 18c66fa:
 
 The own checks passed again (16 chains and 8,766 flops shifted, four-state,
 all eight stages within 70 to 100%, clone record, clock report, shift check,
-floorplan, GDS and LEF keep-out). The three slew misses that the ECO found on
-its own extraction are not misses at sign-off, whose slew check passed.
+floorplan, GDS and LEF keep-out). The three slew misses are not misses at
+sign-off, whose slew check passed. The ECO's log shows why: ``repair_design``
+reads no SPEF and warned ``EST-0027 no estimated parasitics. Using wire load
+models.`` just before its count, so the misses came from wire load models, not
+from the extraction (read from the log after run 07; the ECO now counts the
+misses on the extracted parasitics first, see runs/full_08.rst).
 
 .. list-table:: Sign-off, run 04 against run 07
    :header-rows: 1

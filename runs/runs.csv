@@ -31,5 +31,5 @@ full_07,clock tree,0.000,0.000,0.003,,,,"22 straddling leaves split, 267 leaf bu
 full_07,global route (padding),-0.004,,-0.006,,,,"padding at global route took pin skew 51.4 to 76.3 ps; stopped and rerun without it"
 full_07,global route,0.030,0.000,0.010,0,,,"pin skew 51.4 ps and worst clock-pin slew 65.6 ps at SS on global-route parasitics; 542 scan hold buffers"
 full_07,detailed route,,,,,0,,"29,607 markers at the first pass to 0 after six passes, 1 h 05 min at 14 threads, 26.2 GB"
-full_07,ECO,0.0125,0.000,0.0048,,,,"3 slew misses on extracted parasitics, 2 buffers added; its whole-design detailed route stopped for time"
+full_07,ECO,0.0125,0.000,0.0048,,,,"3 slew misses in repair_design on wire load models (EST-0027; the extraction had none), 2 buffers added; its whole-design detailed route stopped for time"
 full_07,sign-off,0.0125,0.000,0.0048,,0,8526,"SIGNOFF PASS from the route stage's database: clock slew 26.8 ps at TT, port skew 29.6 ps, register skew 57.5 ps, IR 1.60% VDD, 2.71% VSS, 71.9 mW"
