@@ -251,4 +251,14 @@ if { ![design_is_routed] } {
 if { !$edits } {
   write_def $::env(RESULTS_DIR)/5_4_eco_empty_after.def
 }
-orfs_write_db $output
+# An ECO that changed no cell hands on the route stage's database file as it is. Written
+# from the session, every wire came out re-encoded (collinear pieces joined into one path,
+# as the extraction orders wires), and the GDS written from that database lost the 6 nm end
+# extensions of 4 M2 wires that the database still had (run 08: sign-off's lvs item gds/wires failed; runs 02 to 07,
+# finished from the route stage's file, passed it).
+if { $keep_wires } {
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $output
+  utl::info FLW 990 "eco: nothing changed, 5_3_fillcell.odb copied to [file tail $output]"
+} else {
+  orfs_write_db $output
+}
