@@ -21,11 +21,20 @@ namespace eval ::gldpc_eco {}
 set ::gldpc_eco::started [clock seconds]
 set ::gldpc_eco::lines {}
 
-# Extract once and give both corners the same parasitics, as sign-off does with one rule set
-proc eco_extract { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# Extract a database file in a session of its own, and give both corners of this session the
+# same parasitics, as sign-off does with one rule set. The extraction orders every wire it
+# reads (collinear pieces joined into one path), and a GDS written from a database that
+# went through it lost the 6 nm end extensions of 4 M2 wires that the database still had
+# (run 08: sign-off's lvs item gds/wires failed), so this session's wires never go through it.
+proc eco_extract { db spef } {
+  set base [file rootname $spef]_extract
+  set stream [open $base.tcl w]
+  puts $stream "read_db {$db}"
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file {$::env(PLATFORM_DIR)/rcx_patterns.rules}"
+  puts $stream "write_spef {$spef}"
+  close $stream
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $base.tcl >& $base.log
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -62,7 +71,7 @@ if { !$edits } {
   write_def $::env(RESULTS_DIR)/5_4_eco_empty_before.def
 }
 
-eco_extract $spef
+eco_extract $::env(RESULTS_DIR)/5_3_fillcell.odb $spef
 eco_report "routed"
 
 # Slew, capacitance and fanout misses, counted by the timer on the extracted parasitics before
@@ -233,12 +242,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract $spef
-eco_report "after the ECO"
-set elapsed [expr {[clock seconds] - $::gldpc_eco::started}]
-lappend ::gldpc_eco::lines "total: $elapsed s"
-file delete $spef
-
 set stream [open $report w]
 puts $stream [join $::gldpc_eco::lines \n]
 close $stream
@@ -251,14 +254,21 @@ if { ![design_is_routed] } {
 if { !$edits } {
   write_def $::env(RESULTS_DIR)/5_4_eco_empty_after.def
 }
-# An ECO that changed no cell hands on the route stage's database file as it is. Written
-# from the session, every wire came out re-encoded (collinear pieces joined into one path,
-# as the extraction orders wires), and the GDS written from that database lost the 6 nm end
-# extensions of 4 M2 wires that the database still had (run 08: sign-off's lvs item gds/wires failed; runs 02 to 07,
-# finished from the route stage's file, passed it).
+
+# An ECO that changed no cell hands on the route stage's database file as it is; otherwise
+# the written database is extracted for the slack after the ECO
 if { $keep_wires } {
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $output
   utl::info FLW 990 "eco: nothing changed, 5_3_fillcell.odb copied to [file tail $output]"
 } else {
   orfs_write_db $output
+  eco_extract $output $spef
 }
+eco_report "after the ECO"
+set elapsed [expr {[clock seconds] - $::gldpc_eco::started}]
+lappend ::gldpc_eco::lines "total: $elapsed s"
+file delete $spef
+
+set stream [open $report w]
+puts $stream [join $::gldpc_eco::lines \n]
+close $stream
