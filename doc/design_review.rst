@@ -169,8 +169,13 @@ runs during closure, each from a run record, and are handled in the same way.
      - The timer counts slew, capacitance and fanout misses on the extracted
        parasitics, and ``repair_design`` runs only on a miss. Pin access runs
        before the incremental route starts. An ECO that changes no cell keeps
-       placement and wires as they are.
-     - The ECO on run 07's routed database: no edit, wires kept (3 min); and
-       with a hold margin of 8 ps forced, 37 hold buffers and 198 nets
-       without wires before the detailed route. The ECO stage of the release
-       run.
+       placement and wires and hands on the route stage's file; the
+       extraction runs in a session of its own on database files, since in
+       run 08 the ECO's database, written after an in-session extraction,
+       had lost the router's patches and 4 M2 end extensions (sign-off's
+       routing, drc and lvs failed).
+     - The ECO on run 07's routed database: no edit, wires kept and the file
+       handed on (9 min at 4 threads); with a hold margin of 8 ps forced, 37
+       hold buffers and 198 nets without wires before the detailed route
+       (that detailed route was stopped, so this path's database has not
+       been through sign-off). Run 08 and the ECO stage of run 09.
