@@ -31,8 +31,8 @@ Clock and reset
 
 ``clk`` is the only clock. The block's Liberty views give the clock latency to
 its registers, so balance the top's tree to that insertion delay. In full run
-07 sign-off read the mean clock arrival at the registers, from the ``clk`` pin
-with its assumed driver, as follows:
+09, the run of release 1.0, sign-off read the mean clock arrival at the
+registers, from the ``clk`` pin with its assumed driver, as follows:
 
 .. list-table::
    :header-rows: 1
@@ -156,5 +156,10 @@ that respect, and every internal path through an SRAM is an estimate under a
 are estimates as well.
 
 Each view names its generator in its header. The LEF and both Liberty files
-of run 07, the signed-off run, are committed under ``views/``, and sign-off
-holds them equal to a fresh build of the views.
+under ``views/`` are those of release 1.0: committed from run 07, they equal
+the views that run 09, the release run, built (sign-off's ``rebuilt`` check,
+3 of 3), and sign-off holds them equal to every fresh build of the views.
+
+Release 1.0 is commit 1dcc4e9, signed off by full run 09 (SIGNOFF PASS).
+Integrate that commit's views; the port budgets, the clock arrival above and
+the scan chain lengths are that run's.

@@ -34,3 +34,4 @@ full_07,detailed route,,,,,0,,"29,607 markers at the first pass to 0 after six p
 full_07,ECO,0.0125,0.000,0.0048,,,,"3 slew misses in repair_design on wire load models (EST-0027; the extraction had none), 2 buffers added; its whole-design detailed route stopped for time"
 full_07,sign-off,0.0125,0.000,0.0048,,0,8526,"SIGNOFF PASS from the route stage's database: clock slew 26.8 ps at TT, port skew 29.6 ps, register skew 57.5 ps, IR 1.60% VDD, 2.71% VSS, 71.9 mW"
 full_08,make signoff,0.0125,0.000,0.0048,,16670,8526,"first make signoff to its end (140 min, commit 15fb49b): SIGNOFF FAIL in routing, drc and lvs, since the ECO wrote its session database after extraction had ordered the wires (patches and 4 M2 end extensions lost); own checks pass"
+full_09,make signoff,0.0125,0.000,0.0048,,0,8526,"release 1.0: one make signoff from a clean checkout of 1dcc4e9 to its end in 140 min, ECO handed on the route stage database; SIGNOFF PASS (28), own checks pass; signoff run --release SIGNOFF PASS (29, record included)"
