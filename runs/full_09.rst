@@ -124,3 +124,26 @@ compared the run's main figures with ``runs/signoff.csv`` (all 21 within 2%).
 project's folder; ``signoff lock`` in the project gave LOCK PASS.
 
 Routed layout: runs/full_09_route.png (from the run's GDS).
+
+ECO edit path, on run 07's routed database
+------------------------------------------
+
+Run 09 did not use the ECO's edit path. It was tried by hand on run 07's
+routed database at commit 178a025 (pin access ahead of the incremental
+route, extraction in sessions of their own), with the hold margin raised from
+3 to 8 ps so that the ECO has something to repair, on 6 threads while run 09
+finished:
+
+.. code-block:: text
+
+   routed: setup WNS 12.5 ps TNS 0.0 ps, hold WNS 4.8 ps TNS 0.0 ps
+   extracted: 0 slew, 0 capacitance, 0 fanout violations
+   Found 40 endpoints with hold violations.
+   Inserted 37 hold buffers.
+   eco: 37 new or resized cells, 74 nets on them, 1 other nets with moved guides, 75 nets taken up, 198 nets without wires before the detailed route
+
+Its detailed route ended the first pass with 423 markers after 29 min on 6
+threads (peak 24.7 GB), and the second pass stood at 323 markers at 40% when
+this record was written; it had not finished, so the edit path's database has
+not been through the finish or sign-off. Before pin access moved ahead of the
+incremental route, 60,726 nets had lost their wires at this point.
