@@ -176,6 +176,6 @@ runs during closure, each from a run record, and are handled in the same way.
        routing, drc and lvs failed).
      - The ECO on run 07's routed database: no edit, wires kept and the file
        handed on (9 min at 4 threads); with a hold margin of 8 ps forced, 37
-       hold buffers and 198 nets without wires before the detailed route
-       (that detailed route was stopped, so this path's database has not
-       been through sign-off). Run 08 and the ECO stage of run 09.
+       hold buffers and 198 nets without wires before the detailed route,
+       routed to 0 markers in 58 min on 6 threads (this path's database has
+       not been through sign-off). Run 08 and the ECO stage of run 09.

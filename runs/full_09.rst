@@ -142,8 +142,18 @@ finished:
    Inserted 37 hold buffers.
    eco: 37 new or resized cells, 74 nets on them, 1 other nets with moved guides, 75 nets taken up, 198 nets without wires before the detailed route
 
-Its detailed route ended the first pass with 423 markers after 29 min on 6
-threads (peak 24.7 GB), and the second pass stood at 323 markers at 40% when
-this record was written; it had not finished, so the edit path's database has
-not been through the finish or sign-off. Before pin access moved ahead of the
-incremental route, 60,726 nets had lost their wires at this point.
+Its detailed route passed through 423 markers after the first pass (29 min
+on 6 threads, peak 25.9 GB) and ended with 0, and the ECO finished cleanly:
+
+.. code-block:: text
+
+   detailed route: 3801 s, 0 antenna rounds, 0 markers left
+   after the ECO: setup WNS 12.4 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+   total: 4216 s
+
+So an edit of 37 cells costs about an hour of detailed route on 6 threads,
+since the router's passes still visit the whole die, against 1 h 38 min on 8
+threads when every wire had been taken up (run 04's empty ECO). The edit
+path's database has not been through the finish or sign-off. Before pin
+access moved ahead of the incremental route, 60,726 nets had lost their
+wires at this point.

@@ -74,9 +74,11 @@ Open:
   extraction lost the router's patches and 4 M2 end extensions, and sign-off
   failed its routing, drc and lvs checks (runs/full_08.rst). On run 07's
   routed database with a hold margin of 8 ps forced, that path added 37 hold
-  buffers and left 198 nets without wires for its detailed route, against
-  60,726 before pin access moved ahead of the incremental route; its result
-  is in runs/full_09.rst.
+  buffers, left 198 nets without wires for its detailed route (60,726 before
+  pin access moved ahead of the incremental route), and routed them to 0
+  markers in 58 min on 6 threads, with setup +12.4 ps and hold +5.0 ps after
+  it (runs/full_09.rst); that database has not been through the finish or
+  sign-off.
 - Setup slack at SS is +12.5 ps and hold slack at FF +4.8 ps: met, with
   little margin, and both rest in part on the SRAMs' typical views.
 
