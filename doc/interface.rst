@@ -220,8 +220,16 @@ The two lengths are measured by the engine as the specification defines them,
 so a testbench can check the bounds from the ports. In this build they are 564
 and 53.
 
-``dec_data``, ``dec_sof``, ``dec_eof`` and ``stat_word`` are undefined while
-their valid is 0.
+From release 1.1 on, ``dec_data``, ``dec_sof`` and ``dec_eof`` are 0 in every
+cycle in which ``dec_valid`` is 0, and ``stat_word`` is 0 in every cycle in
+which ``stat_valid`` is 0. This holds between beats and between frames, in
+reset and in test mode, so you can merge the outputs of two engines with an OR
+as long as their valids never rise in the same cycle. Each port bit is the
+registered value ANDed with its own valid port, so a gated port changes only
+together with its valid or at the clock edge that updates its register while
+the valid is 1. In release 1.0 these ports are undefined while their valid is
+0: ``dec_data[15:0]`` changes one cycle before its beat's ``dec_valid``, and
+the others hold their last values.
 
 Reset
 -----
@@ -229,7 +237,9 @@ Reset
 ``rst_n`` is asynchronous. While it is 0, and for two rising edges of ``clk``
 after it rises, the engine is in reset. ``llr_ready``, ``dec_valid`` and
 ``stat_valid`` fall as soon as ``rst_n`` falls, without waiting for a clock
-edge, and stay 0 throughout reset. ``rst_n`` must be held at 0 for at least 4
+edge, and stay 0 throughout reset. From release 1.1 on, ``dec_data``,
+``dec_sof``, ``dec_eof`` and ``stat_word`` fall with them, also without a
+clock edge. ``rst_n`` must be held at 0 for at least 4
 rising edges of ``clk``, which lets the synchronizer's output reach every
 synchronous reset in the pipelines and handshakes.
 

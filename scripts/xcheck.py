@@ -42,10 +42,10 @@ def read_modules(text):
     return modules
 
 
-def bench_ports(text):
-    match = re.search(rf"\b{TOP}\s+\w+\s*\((.*?)\);", text, re.S)
+def bench_ports(bench):
+    match = re.search(rf"\b{TOP}\s+\w+\s*\((.*?)\);", bench.read_text(), re.S)
     if not match:
-        fail(f"{BENCH} instantiates no {TOP}")
+        fail(f"{bench} instantiates no {TOP}")
     return re.findall(r"\.(\w+)\s*\(", match.group(1))
 
 
@@ -70,8 +70,9 @@ def run_streamed(command, log, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the control outputs of a gate-level netlist for X and Z "
-                                                 "after reset, with tb/xcheck_tb.sv under Icarus.")
+                                                 "after reset, with a four-state bench under Icarus.")
     parser.add_argument("netlist", type=Path, help="netlist of gldpc_engine from synthesis or from the final stage")
+    parser.add_argument("--bench", type=Path, default=BENCH, help="bench to run, tb/xcheck_tb.sv by default")
     parser.add_argument("--work", type=Path, help="work folder, build/xcheck/<netlist name> by default")
     parser.add_argument("--cycles", type=int, help="bound on the cycles until the status word (bench default 6000)")
     parser.add_argument("--timeout", type=int, default=1200, help="bound on compilation and simulation, in seconds")
@@ -85,12 +86,13 @@ def main():
     if not MODEL_DIR.is_dir():
         fail(f"no cell models in {MODEL_DIR}, set FLOW_HOME")
     model_files = kit_model_files()
-    for path in [args.netlist, BENCH] + model_files + OWN_MODELS:
+    for path in [args.netlist, args.bench] + model_files + OWN_MODELS:
         if not path.is_file():
             fail(f"missing file {path}")
     if len(model_files) < 6:
         fail(f"RVT models incomplete in {MODEL_DIR}")
     print(f"tools: {iverilog} and {vvp}, Icarus {version}", flush=True)
+    print(f"bench: {args.bench}", flush=True)
 
     # Read models and netlist
     models = read_model_ports(model_files + OWN_MODELS)
@@ -98,7 +100,7 @@ def main():
     modules = read_modules(text)
     if TOP not in modules:
         fail(f"{args.netlist} has no module {TOP}")
-    expected = bench_ports(BENCH.read_text())
+    expected = bench_ports(args.bench)
     found = modules[TOP]
     if sorted(found) != sorted(expected):
         fail(f"{TOP} ports differ from the bench: netlist only {sorted(set(found) - set(expected))}, "
@@ -119,7 +121,8 @@ def main():
 
     # Compile
     compiled = work / "xcheck.vvp"
-    command = [iverilog, "-g2012", "-s", BENCH_TOP, "-o", str(compiled), str(BENCH), str(wrappers), str(mapped)]
+    command = [iverilog, "-g2012", "-s", BENCH_TOP, "-o", str(compiled), str(args.bench), str(wrappers),
+               str(mapped)]
     command += [str(path) for path in model_files + OWN_MODELS]
     print("compiling: iverilog -g2012 -s " + BENCH_TOP, flush=True)
     step = time.monotonic()
