@@ -117,6 +117,9 @@ image-final:
 # Model, bench, sign-off and own checks
 include $(sort $(wildcard mk/*.mk))
 
+# Functional ECO 1 on the released database
+include eco/eco1/eco1.mk
+
 # The ECO with no edits on the routed database of WORK_HOME: every net must keep its routing
 eco-empty:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_empty ECO_EDITS=0

@@ -27,7 +27,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Landing checks, aimed at 20 minutes
-ci: model-test lane-test function ci-place early check-floorplan
+ci: model-test lane-test function eco1-function ci-place early check-floorplan
 
 # Fill, GDS and the final database
 final: eco
@@ -69,7 +69,9 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# From a clean checkout to GDS, the views, sign-off and the own checks
+# From a clean checkout to GDS, the views, sign-off and the own checks, then the same for
+# ECO 1 on the final database
 signoff: views
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
