@@ -28,7 +28,11 @@ eco1-synth: eco1-src
 # gates over up to 75 um of wire from beside the valid's gating cell
 export ECO1_GATE_CELL = AND2x2_ASAP7_75t_L
 export ECO1_TREE_CELL = BUFx8_ASAP7_75t_L
-ECO1_THREADS ?= $(NUM_CORES)
+
+# Nets with a shape within this many dbu of the patch stay regular for the detailed route
+export ECO1_NEAR_MARGIN = 600
+# Thread count of the ECO's session, pinned so that its route repeats exactly
+ECO1_THREADS ?= 4
 
 # The ECO on release 1.0's final database, which the base flow rebuilds, then fill, GDS and
 # the final report in the ECO's own results
@@ -40,7 +44,7 @@ eco1-route:
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/5_0_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_0_start.sdc
-	$(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_DIR)/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 \
+	$(ECO1_ORFS) NUM_CORES=$(ECO1_THREADS) run RUN_SCRIPT=$(ECO1_DIR)/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 \
 		GLDPC_FLOW_DIR=$(CURDIR)/flow ECO1_DIR=$(ECO1_DIR) ROUTE_THREADS=$(ECO1_THREADS) \
 		ECO1_SLOW_LIBS='$(CHECKS_SLOW_LIBS)' ECO1_FAST_LIBS='$(CHECKS_FAST_LIBS)'
 	cp $(ECO1_RESULTS)/5_0_start.sdc $(ECO1_RESULTS)/5_route.sdc

@@ -281,24 +281,35 @@ if { $drv > 0 || $port_slack < 0 } {
   eco1_note "repair run before the detailed route, [dict size $::touched] nets touched"
 }
 
-# Hold every other net as special wires of its own shapes, so that the detailed router sees
-# them as fixed and routes only the touched nets. Each net's own wire is kept aside and put
-# back unchanged afterwards, and its guides are dropped, since the router otherwise still
-# assigns tracks and opens workers for them over the whole die (10% of the first pass in
-# 2 min 19 s, as slow as a full route).
-proc eco1_hold_nets { boxes } {
+# Hold every net away from the patch as special wires of its own shapes, so that the detailed
+# router sees them as fixed and works only near the patch. Each held net's own wire is kept
+# aside and put back unchanged afterwards, and its guides are dropped, since the router
+# otherwise still assigns tracks and opens workers for them over the whole die (10% of the
+# first pass in 2 min 19 s, as slow as a full route). Nets with a shape in a gcell of the
+# patch, its new cells and the touched nets' guides widened by a margin, stay regular with
+# their wires, since the router does not check corner spacing against special wires (11 M2
+# and M3 corner-spacing violations in sign-off's routing check when every other net was
+# held) and cannot move a held wire that shorts a new gate's pin.
+proc eco1_patch_gcells { boxes margin } {
+  set step 570
+  set gcells [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set gx [expr {($x0 - $margin) / $step}]} {$gx <= ($x1 + $margin) / $step} {incr gx} {
+      for {set gy [expr {($y0 - $margin) / $step}]} {$gy <= ($y1 + $margin) / $step} {incr gy} {
+        dict set gcells $gx,$gy 1
+      }
+    }
+  }
+  return $gcells
+}
+
+proc eco1_hold_nets { gcells } {
   set block [ord::get_db_block]
+  set step 570
   set held {}
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
-  lassign [lindex $boxes 0] region_x0 region_y0 region_x1 region_y1
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set region_x0 [expr {min($region_x0, $x0)}]
-    set region_y0 [expr {min($region_y0, $y0)}]
-    set region_x1 [expr {max($region_x1, $x1)}]
-    set region_y1 [expr {max($region_y1, $y1)}]
-  }
   foreach net [$block getNets] {
     if { [$net isSpecial] || [dict exists $::touched [$net getName]] } {
       continue
@@ -308,7 +319,7 @@ proc eco1_hold_nets { boxes } {
       continue
     }
     set shapes {}
-    set crossing 0
+    set near 0
     set iterator [odb::dbWirePathItr]
     $iterator begin $wire
     while { [$iterator getNextPath $path] } {
@@ -320,31 +331,24 @@ proc eco1_hold_nets { boxes } {
           if { $via eq "NULL" } {
             set via [$box getVia]
           }
-          set low [[$via getBottomLayer] getName]
           lappend shapes [list via $via [$point getX] [$point getY]]
         } else {
-          set low [[$box getTechLayer] getName]
           lappend shapes [list rect [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        if { !$crossing && $low in {M1 M2} && [$box xMax] > $region_x0 && [$box xMin] < $region_x1 \
-          && [$box yMax] > $region_y0 && [$box yMin] < $region_y1 } {
-          foreach cell $boxes {
-            lassign $cell x0 y0 x1 y1
-            if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
-              set crossing 1
-              break
+        if { !$near } {
+          for {set gx [expr {[$box xMin] / $step}]} {$gx <= [$box xMax] / $step && !$near} {incr gx} {
+            for {set gy [expr {[$box yMin] / $step}]} {$gy <= [$box yMax] / $step} {incr gy} {
+              if { [dict exists $gcells $gx,$gy] } {
+                set near 1
+                break
+              }
             }
           }
         }
       }
     }
-
-    # A net whose M1 or M2 shapes cross a new cell is routed again with the patch, since
-    # the new cell's pins may need that space
-    if { $crossing } {
-      odb::dbWire_destroy $wire
-      dict set ::touched [$net getName] $net
-      lappend ::eco1::neighbours [$net getName]
+    if { $near } {
+      lappend ::eco1::near [$net getName]
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -361,25 +365,20 @@ proc eco1_hold_nets { boxes } {
     # Drop the held net's preferred access points for the router's session, since its pin
     # access skips the pins of special nets and the router then stopped on the stale ones
     # while writing back (DRT-0300)
-    set access {}
     foreach iterm [$net getITerms] {
-      set points [$iterm getPrefAccessPoints]
-      if { [llength $points] > 0 } {
-        lappend access [list $iterm $points]
-        $iterm clearPrefAccessPoints
-      }
+      $iterm clearPrefAccessPoints
     }
     $wire detach
     $net clearGuides
     $net setSpecial
-    lappend held [list $net $wire $swire $access]
+    lappend held [list $net $wire $swire]
   }
   return $held
 }
 
 proc eco1_release_nets { held } {
   foreach entry $held {
-    lassign $entry net wire swire access
+    lassign $entry net wire swire
     odb::dbSWire_destroy $swire
     $net clearSpecial
     $wire attach $net
@@ -399,19 +398,26 @@ lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt
 set_thread_count $::env(ROUTE_THREADS)
 set routed_at [clock seconds]
 set rounds 0
-set ::eco1::neighbours {}
-set cell_boxes {}
+set ::eco1::near {}
+set patch_boxes {}
 foreach inst $new_cells {
   set box [$inst getBBox]
-  lappend cell_boxes [list [expr {[$box xMin] - 20}] [$box yMin] [expr {[$box xMax] + 20}] [$box yMax]]
+  lappend patch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set held [eco1_hold_nets $cell_boxes]
-eco1_note "[llength $held] nets held as special wires for the detailed route, [llength $::eco1::neighbours] nets over the new cells routed again: $::eco1::neighbours"
+dict for {name net} $::touched {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend patch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set gcells [eco1_patch_gcells $patch_boxes $::env(ECO1_NEAR_MARGIN)]
+set held [eco1_hold_nets $gcells]
+eco1_note "[llength $held] nets held as special wires for the detailed route, [llength $::eco1::near] nets in the patch's [dict size $gcells] gcells left to the router with their wires"
 log_cmd detailed_route {*}$route_args
 eco1_release_nets $held
 while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   repair_antennas
-  set held [eco1_hold_nets $cell_boxes]
+  set held [eco1_hold_nets $gcells]
   log_cmd detailed_route {*}$route_args
   eco1_release_nets $held
   incr rounds
