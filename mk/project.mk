@@ -69,9 +69,13 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# From a clean checkout to GDS, the views, sign-off and the own checks, then the same for
-# ECO 1 on the final database
+# From a clean checkout to GDS, the views, sign-off and the own checks, and beside them ECO 1
+# on the final database with its own sign-off and checks, logged apart and printed at the end
 signoff: views
-	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	mkdir -p build/eco1
+	status=0; \
+	$(MAKE) --no-print-directory eco1-signoff > build/eco1/signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	wait $$eco || { status=1; echo "eco1: build or sign-off failed"; }; \
+	cat build/eco1/signoff.log; exit $$status

@@ -131,3 +131,21 @@ built = "build/eco1/views/gldpc_engine_ff.lib"
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The patch adds 66 gates and 4 tree buffers, and the trials on run 09's and run 10's
+# databases added exactly those 70. The allowance of 10 is for antenna diodes, which the
+# route's repair would add on a rerouted net.
+[[goal]]
+figure = "cells_added"
+min = 70
+max = 80
+
+# The patch touches 138 nets: the 66 data nets and the 2 valid nets whose wires it takes up,
+# and 70 new ones. The detailed route runs on the whole die and moves neighbours: on run 07's
+# database a whole-die route after 198 nets were taken up rerouted 640 by sign-off's count,
+# 3.2 for each net taken up. The allowance of 1,362 over the patch's own count covers that
+# ratio on the denser port region with room to spare; with the other nets held as special
+# wires the trials counted 172 (run eco1_01), but failed sign-off's routing check.
+[[goal]]
+figure = "nets_rerouted"
+max = 1500

@@ -29,10 +29,8 @@ eco1-synth: eco1-src
 export ECO1_GATE_CELL = AND2x2_ASAP7_75t_L
 export ECO1_TREE_CELL = BUFx8_ASAP7_75t_L
 
-# Nets with a shape within this many dbu of the patch stay regular for the detailed route
-export ECO1_NEAR_MARGIN = 600
 # Thread count of the ECO's session, pinned so that its route repeats exactly
-ECO1_THREADS ?= 4
+ECO1_THREADS ?= 8
 
 # The ECO on release 1.0's final database, which the base flow rebuilds, then fill, GDS and
 # the final report in the ECO's own results

@@ -72,8 +72,26 @@ foreach inst [$block getInsts] {
 }
 set start_cells [dict size $start_status]
 
+# Global routing guides of every signal net, one string a net
+proc eco1_guides { } {
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set guides [$net getName] [lsort $boxes]
+  }
+  return $guides
+}
+
 # Give the session the route stage's layers and adjustments
 source $::env(GLDPC_FLOW_DIR)/route_layers.tcl
+set guides_before [eco1_guides]
 global_route -start_incremental
 
 # Gate each port bit between its output register and its port buffer
@@ -281,109 +299,28 @@ if { $drv > 0 || $port_slack < 0 } {
   eco1_note "repair run before the detailed route, [dict size $::touched] nets touched"
 }
 
-# Hold every net away from the patch as special wires of its own shapes, so that the detailed
-# router sees them as fixed and works only near the patch. Each held net's own wire is kept
-# aside and put back unchanged afterwards, and its guides are dropped, since the router
-# otherwise still assigns tracks and opens workers for them over the whole die (10% of the
-# first pass in 2 min 19 s, as slow as a full route). Nets with a shape in a gcell of the
-# patch, its new cells and the touched nets' guides widened by a margin, stay regular with
-# their wires, since the router does not check corner spacing against special wires (11 M2
-# and M3 corner-spacing violations in sign-off's routing check when every other net was
-# held) and cannot move a held wire that shorts a new gate's pin.
-proc eco1_patch_gcells { boxes margin } {
-  set step 570
-  set gcells [dict create]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    for {set gx [expr {($x0 - $margin) / $step}]} {$gx <= ($x1 + $margin) / $step} {incr gx} {
-      for {set gy [expr {($y0 - $margin) / $step}]} {$gy <= ($y1 + $margin) / $step} {incr gy} {
-        dict set gcells $gx,$gy 1
-      }
-    }
+# Take up the wires of every other net whose guides moved, since the detailed router cannot
+# keep a wire that leaves its guides
+set moved_guides 0
+dict for {name boxes} [eco1_guides] {
+  if { [dict exists $::touched $name] } {
+    continue
   }
-  return $gcells
-}
-
-proc eco1_hold_nets { gcells } {
-  set block [ord::get_db_block]
-  set step 570
-  set held {}
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [dict exists $::touched [$net getName]] } {
-      continue
+  if { ![dict exists $guides_before $name] || [dict get $guides_before $name] ne $boxes } {
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
-    set wire [$net getWire]
-    if { $wire eq "NULL" } {
-      continue
-    }
-    set shapes {}
-    set near 0
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    while { [$iterator getNextPath $path] } {
-      while { [$iterator getNextShape $shape] } {
-        set box [odb::dbWirePathShape_shape_get $shape]
-        if { [$box isVia] } {
-          set point [odb::dbWirePathShape_point_get $shape]
-          set via [$box getTechVia]
-          if { $via eq "NULL" } {
-            set via [$box getVia]
-          }
-          lappend shapes [list via $via [$point getX] [$point getY]]
-        } else {
-          lappend shapes [list rect [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        if { !$near } {
-          for {set gx [expr {[$box xMin] / $step}]} {$gx <= [$box xMax] / $step && !$near} {incr gx} {
-            for {set gy [expr {[$box yMin] / $step}]} {$gy <= [$box yMax] / $step} {incr gy} {
-              if { [dict exists $gcells $gx,$gy] } {
-                set near 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if { $near } {
-      lappend ::eco1::near [$net getName]
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-      if { [lindex $item 0] eq "via" } {
-        lassign $item kind via x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        lassign $item kind layer x0 y0 x1 y1
-        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-      }
-    }
-
-    # Drop the held net's preferred access points for the router's session, since its pin
-    # access skips the pins of special nets and the router then stopped on the stale ones
-    # while writing back (DRT-0300)
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    lappend held [list $net $wire $swire]
-  }
-  return $held
-}
-
-proc eco1_release_nets { held } {
-  foreach entry $held {
-    lassign $entry net wire swire
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
+    incr moved_guides
   }
 }
+set bare 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr bare
+  }
+}
+eco1_note "$moved_guides other nets with moved guides taken up, $bare nets without wires before the detailed route"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -394,32 +331,17 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt
 
-# Route the touched nets, and repeat for antennas as the route stage does
+# Route on the whole die, and repeat for antennas as the route stage does. Holding the other
+# nets as special wires routed only the patch in 5 to 19 min, but the router does not check
+# corner spacing or end-of-line keep-out against special wires, and sign-off's routing
+# check then found 8 to 11 such violations beside the rerouted nets (runs eco1_01, eco1_02).
 set_thread_count $::env(ROUTE_THREADS)
 set routed_at [clock seconds]
 set rounds 0
-set ::eco1::near {}
-set patch_boxes {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  lappend patch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-dict for {name net} $::touched {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend patch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set gcells [eco1_patch_gcells $patch_boxes $::env(ECO1_NEAR_MARGIN)]
-set held [eco1_hold_nets $gcells]
-eco1_note "[llength $held] nets held as special wires for the detailed route, [llength $::eco1::near] nets in the patch's [dict size $gcells] gcells left to the router with their wires"
 log_cmd detailed_route {*}$route_args
-eco1_release_nets $held
 while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   repair_antennas
-  set held [eco1_hold_nets $gcells]
   log_cmd detailed_route {*}$route_args
-  eco1_release_nets $held
   incr rounds
 }
 set markers 0
