@@ -7,6 +7,8 @@ in the specification, and each has the test or run that covers it. Cycle
 numbers count from the cycle that presents a check's first read address. A
 second review of the plan added case S1. Cases C1 to C8 came from the full
 runs during closure, each from a run record, and are handled in the same way.
+Cases E1 to E4 came from the review of the plan for release 1.1, the
+functional ECO that holds the decoded output and status at 0 while not valid.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +181,52 @@ runs during closure, each from a run record, and are handled in the same way.
        hold buffers and 198 nets without wires before the detailed route,
        routed to 0 markers in 58 min on 6 threads (this path's database has
        not been through sign-off). Run 08 and the ECO stage of run 09.
+   * - E1
+     - Bounds on ``nets_rerouted`` and ``cells_added`` taken from the patch's
+       own count fail: 66 gates and 4 buffers touch 138 nets, but the router
+       also moves neighbours, and nets whose pins lose access are routed
+       again (198 nets for 37 hold buffers on run 07's database).
+     - medium
+     - ``cells_moved`` stays at 0. ``cells_added`` and ``nets_rerouted`` are
+       bounded from a trial of the ECO on a rebuilt release 1.0 database,
+       with the allowance and its reason in the ECO's sign-off configuration.
+     - ECO run eco1_01 on run 09's database: 70 cells added, 172 nets
+       rerouted (138 touched and 39 over the new cells, as sign-off counts
+       them), 0 moved; the bounds are 70 to 80 and 138 to 200. Sign-off's
+       ``frozen`` and ``goals`` checks of the ECO's run.
+   * - E2
+     - Gates copied by net name onto the ``dec_valid`` port net would put 35
+       loads on a dont_touch net against the fanout limit of 24, which the
+       resizer never buffers. ``stat_valid`` also feeds no status logic.
+     - medium
+     - Each gate takes its valid from the input net of the valid's port
+       buffer, the output of the reset gating cell, through one of two tree
+       buffers a valid that the patch places and sizes. Every port net keeps
+       its single buffer.
+     - Sign-off's ``electrical`` fanout items and ``structure`` on the ECO's
+       database. In ECO run eco1_01 the tree buffers first stood at their
+       loads' centre, and the status path from the reset synchronizer missed
+       by 9 ps at SS in the functional mode; beside the gating cell, as
+       BUFx8, they left 27 ps.
+   * - E3
+     - A cell that a repair adds after the only detailed route has no wires,
+       so the ECO stops on unrouted nets, and one more whole-die detailed
+       route costs about an hour on 6 threads.
+     - medium
+     - The new paths are checked on global-route parasitics and any repair
+       runs before the detailed route. That one route holds every other net
+       as special wires, so only the touched nets are routed, and the design
+       is then extracted in a session of its own and only checked.
+     - ECO run eco1_01: one detailed route of 290 s with 0 markers and no
+       antenna round; no repair was needed (0 slew, capacitance or fanout
+       misses before the route).
+   * - E4
+     - No arc from ``rst_n`` appears in the timing views: the release's views
+       carry only a check of ``rst_n`` against ``clk``, so the 66 arcs from
+       ``rst_n`` that the plan expected are not written either.
+     - low
+     - The claim is dropped. The integration notes state that the gated
+       ports fall with ``rst_n`` without a clock edge, and release 1.1's views,
+       with the changed ``clk`` arcs, are committed apart from release 1.0's.
+     - Sign-off's ``rebuilt`` check in the ECO's configuration, and the
+       patched bench's check a picosecond after every fall of ``rst_n``.

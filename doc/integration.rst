@@ -80,6 +80,57 @@ Port timing
 
 Budgets count from the mean clock arrival at the block's registers.
 
+Outputs while not valid
+-----------------------
+
+From release 1.1 on, ``dec_data``, ``dec_sof`` and ``dec_eof`` are 0 whenever
+``dec_valid`` is 0, and ``stat_word`` is 0 whenever ``stat_valid`` is 0, so you
+can merge the outputs of a carrier's two engines with an OR gate as long as
+their valids never rise in the same cycle. Each port bit is its register ANDed
+with the valid as it leaves the reset gating, ahead of the port buffer.
+
+The valids fall as soon as ``rst_n`` falls, without a clock edge, and the gated
+ports fall with them. The timing views carry no arc from ``rst_n`` to any
+output, only its check against ``clk``, so this fall is not in the views and
+must be taken from this page. Between the fall of ``rst_n`` and the outputs
+the block adds the reset gate, the valid's buffer and the port gate, and the
+ports are 0 throughout reset.
+
+The gate adds one stage to every gated port, and the valid's buffer a second,
+so the arcs from ``clk`` move as below (the largest of rise and fall at
+5.76 fF, from the views of release 1.0 and of ECO run eco1_01). They rest on
+the SRAMs' typical views for the clock tree's load and are estimates in that
+respect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - release 1.0 at SS
+     - release 1.1 at SS
+     - release 1.0 at FF
+     - release 1.1 at FF
+   * - ``dec_data``
+     - 354 to 376 ps
+     - 486 ps
+     - 256 to 274 ps
+     - 381 to 385 ps
+   * - ``dec_sof``, ``dec_eof``
+     - 376 to 399 ps
+     - 486 ps
+     - 261 to 276 ps
+     - 370 to 372 ps
+   * - ``stat_word``
+     - 371 to 378 ps
+     - 486 ps
+     - 256 to 276 ps
+     - 370 to 406 ps
+   * - ``dec_valid``, ``stat_valid``
+     - 425 ps
+     - 430 to 431 ps
+     - 336 ps
+     - 341 ps
+
 Power and IR drop
 -----------------
 
