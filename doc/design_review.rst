@@ -190,10 +190,11 @@ functional ECO that holds the decoded output and status at 0 while not valid.
      - ``cells_moved`` stays at 0. ``cells_added`` and ``nets_rerouted`` are
        bounded from a trial of the ECO on a rebuilt release 1.0 database,
        with the allowance and its reason in the ECO's sign-off configuration.
-     - ECO run eco1_01 on run 09's database: 70 cells added, 172 nets
-       rerouted (138 touched and 39 over the new cells, as sign-off counts
-       them), 0 moved; the bounds are 70 to 80 and 138 to 200. Sign-off's
-       ``frozen`` and ``goals`` checks of the ECO's run.
+     - Full run 11, the ECO on run 10's database: 70 cells added, 609 nets
+       rerouted, 0 moved, within bounds of 70 to 80 cells and 1,500 nets
+       set from a whole-die route on run 07's database (640 nets rerouted for
+       198 taken up). Sign-off's ``frozen`` and ``goals`` checks of the ECO's
+       configuration.
    * - E2
      - Gates copied by net name onto the ``dec_valid`` port net would put 35
        loads on a dont_touch net against the fanout limit of 24, which the
@@ -204,22 +205,25 @@ functional ECO that holds the decoded output and status at 0 while not valid.
        buffers a valid that the patch places and sizes. Every port net keeps
        its single buffer.
      - Sign-off's ``electrical`` fanout items and ``structure`` on the ECO's
-       database. In ECO run eco1_01 the tree buffers first stood at their
-       loads' centre, and the status path from the reset synchronizer missed
-       by 9 ps at SS in the functional mode; beside the gating cell, as
-       BUFx8, they left 27 ps.
+       database (full run 11). In ECO run eco1_01 the tree buffers first
+       stood at their loads' centre, and the status path from the reset
+       synchronizer missed by 9 ps at SS in the functional mode; beside the
+       gating cell, as BUFx8, they left 27 ps (25.7 ps in run 11).
    * - E3
      - A cell that a repair adds after the only detailed route has no wires,
        so the ECO stops on unrouted nets, and one more whole-die detailed
        route costs about an hour on 6 threads.
      - medium
      - The new paths are checked on global-route parasitics and any repair
-       runs before the detailed route. That one route holds every other net
-       as special wires, so only the touched nets are routed, and the design
-       is then extracted in a session of its own and only checked.
-     - ECO run eco1_01: one detailed route of 290 s with 0 markers and no
-       antenna round; no repair was needed (0 slew, capacitance or fanout
-       misses before the route).
+       runs before the detailed route, so that one route serves; the design
+       is then extracted in a session of its own and only checked. Holding
+       the other nets as special wires made that route fast, but the router
+       does not check corner spacing or end-of-line keep-out against special
+       wires, so the route covers the whole die.
+     - Full run 11: no repair needed (0 slew, capacitance or fanout misses
+       before the route), one whole-die detailed route of 51 min on 8
+       threads, markers 48, 2, 2 and 0. Runs eco1_01 and eco1_02 record the
+       held-net routes and their failed routing checks.
    * - E4
      - No arc from ``rst_n`` appears in the timing views: the release's views
        carry only a check of ``rst_n`` against ``clk``, so the 66 arcs from

@@ -98,7 +98,8 @@ ports are 0 throughout reset.
 
 The gate adds one stage to every gated port, and the valid's buffer a second,
 so the arcs from ``clk`` move as below (the largest of rise and fall at
-5.76 fF, from the views of release 1.0 and of ECO run eco1_01). They rest on
+5.76 fF, from the views of release 1.0 and of release 1.1, both built by full
+run 11). They rest on
 the SRAMs' typical views for the clock tree's load and are estimates in that
 respect.
 
@@ -114,7 +115,7 @@ respect.
      - 354 to 376 ps
      - 486 ps
      - 256 to 274 ps
-     - 381 to 385 ps
+     - 381 to 387 ps
    * - ``dec_sof``, ``dec_eof``
      - 376 to 399 ps
      - 486 ps
@@ -124,7 +125,7 @@ respect.
      - 371 to 378 ps
      - 486 ps
      - 256 to 276 ps
-     - 370 to 406 ps
+     - 370 to 408 ps
    * - ``dec_valid``, ``stat_valid``
      - 425 ps
      - 430 to 431 ps
@@ -210,7 +211,11 @@ Each view names its generator in its header. The LEF and both Liberty files
 under ``views/`` are those of release 1.0: committed from run 07, they equal
 the views that run 09, the release run, built (sign-off's ``rebuilt`` check,
 3 of 3), and sign-off holds them equal to every fresh build of the views.
+Release 1.1's LEF and Liberty files are under ``views/eco1/``, taken from full
+run 11's build of ECO 1, and the ECO's sign-off holds them equal to a fresh
+build in the same way.
 
 Release 1.0 is commit 1dcc4e9, signed off by full run 09 (SIGNOFF PASS).
-Integrate that commit's views; the port budgets, the clock arrival above and
-the scan chain lengths are that run's.
+Release 1.1 is commit f6be83c, with ECO 1 built by full run 11. Integrate the
+views of the release that you take; the port budgets, the clock arrival above
+and the scan chain lengths are the same in both.

@@ -35,3 +35,7 @@ full_07,ECO,0.0125,0.000,0.0048,,,,"3 slew misses in repair_design on wire load 
 full_07,sign-off,0.0125,0.000,0.0048,,0,8526,"SIGNOFF PASS from the route stage's database: clock slew 26.8 ps at TT, port skew 29.6 ps, register skew 57.5 ps, IR 1.60% VDD, 2.71% VSS, 71.9 mW"
 full_08,make signoff,0.0125,0.000,0.0048,,16670,8526,"first make signoff to its end (140 min, commit 15fb49b): SIGNOFF FAIL in routing, drc and lvs, since the ECO wrote its session database after extraction had ordered the wires (patches and 4 M2 end extensions lost); own checks pass"
 full_09,make signoff,0.0125,0.000,0.0048,,0,8526,"release 1.0: one make signoff from a clean checkout of 1dcc4e9 to its end in 140 min, ECO handed on the route stage database; SIGNOFF PASS (28), own checks pass; signoff run --release SIGNOFF PASS (29, record included)"
+full_10,make signoff,0.0125,0.000,0.0048,,0,8526,"release 1.0 rebuilt from a clean checkout of e14c02f into an empty build folder in 121 min; SIGNOFF PASS (28), own checks pass; final netlist equal to run 09's; the start database of ECO 1"
+eco1_01,eco1 sign-off,0.0125,0.000,0.0048,,2,8532,"ECO 1 on run 09's database, other nets held as special wires: 70 cells added, 172 nets rerouted, route 290 s, 0 router markers; SIGNOFF FAIL in routing (11 corner-spacing violations) and drc (2 M3.S.6 markers)"
+eco1_02,eco1 sign-off,0.0125,0.000,0.0048,,0,8532,"ECO 1 on run 10's database, 866 nets near the patch left regular: route 1,166 s, 0 router markers, 223 nets rerouted; SIGNOFF FAIL in routing (8 corner-spacing and end-of-line violations) and goals (nets_rerouted over the bound of 200 then set)"
+full_11,make signoff,0.0125,0.000,0.0048,,0,8532,"release 1.1 run from a clean checkout of 0af58b3 on run 10's build: release 1.0 SIGNOFF PASS (28); ECO 1 with a whole-die route of 51 min, 70 cells added, 609 nets rerouted, SIGNOFF FAIL only in rebuilt (FF view from eco1_02); both sets of own checks pass"
