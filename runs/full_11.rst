@@ -148,3 +148,26 @@ the ECO again, was not run; run 11 built it from 0af58b3, whose inputs to the
 flow and to the ECO equal f6be83c's. The ECO's route is deterministic at its
 pinned 8 threads only as far as the base flow's routes have been (runs 07 to
 11 repeated exactly), which this run does not show for the ECO itself.
+
+The patched bench on release 1.0's RTL
+--------------------------------------
+
+``make eco1-bench-release`` at a8e3581 builds the patched main bench on
+release 1.0's unpatched RTL and passes only when every run fails on the rule:
+
+.. code-block:: text
+
+   running test=framing
+     fails on the rule as expected: BENCH FAIL after the rising edge: stat_word d6342008 while stat_valid 0, expected 0 while not valid (cycle 1854)
+   running test=reset,phase=output,reset_edges=4,seed=13
+     fails on the rule as expected: BENCH FAIL after the rising edge: stat_word d6340020 while stat_valid 0, expected 0 while not valid (cycle 5098)
+   running test=reset,phase=random,seed=16,verilator+rand+reset+2,verilator+seed+16
+     fails on the rule as expected: BENCH FAIL just after rst_n fell, before any edge: dec_data c13c4e33 while dec_valid 0, expected 0 while not valid (cycle 1)
+   running test=reset,phase=load,reset_edges=4,seed=11,test_mode=1
+     fails on the rule as expected: BENCH FAIL after the rising edge: stat_word d6344020 while stat_valid 0, expected 0 while not valid (cycle 5191)
+   PASS: the patched bench fails release 1.0's RTL on the rule in every run
+
+The patched four-state bench failed on release 1.0's synthesized and final
+netlists (``XCHECK FAIL cycle 0, just after rst_n fell: dec_data xxxxxxxx,
+dec_sof x, dec_eof x while dec_valid 0, expected 0``) and passed on the ECO's
+final netlist in run 11.
