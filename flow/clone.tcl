@@ -59,7 +59,8 @@ proc clone_registers { fanout_limit critical_fanout max_copies named slack_margi
   set small {}
   foreach inst [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } [$block getInsts]] {
     set name [$inst getName]
-    if { ![string match SDFH* [[$inst getMaster] getName]] || [string match u_reset_sync/* $name] } {
+    if { ![string match SDFH* [[$inst getMaster] getName]] || [string match u_reset_sync/* $name]
+         || [string match spare_* $name] } {
       continue
     }
     set net [[$inst findITerm QN] getNet]

@@ -20,9 +20,10 @@ clock_center_leaves 5
 clock_balance_leaves 10 8
 clock_report_early_groups 12
 
-# Release the dont_touch port buffers while the restitch moves the chain tails onto them
+# Release the dont_touch port buffers while the restitch moves the chain tails onto them. The
+# spare gates, buffers and tie cells keep theirs.
 foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
+  if { [$inst isDoNotTouch] && ![string match spare_* [$inst getName]] } {
     $inst setDoNotTouch 0
   }
 }

@@ -47,7 +47,7 @@ proc grt_launch_register { iterm } {
 proc grt_scan_links { margin_ps } {
   set links {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
       continue
     }
     set pin [get_pins [$inst getName]/SI]

@@ -212,7 +212,7 @@ proc scan_stitch_chains {chain_count band_um chain_file} {
   # Collect scan flops by band, then by x, alternating direction
   set keyed {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     if {[$inst getPlacementStatus] eq "NONE"} {
@@ -382,7 +382,7 @@ proc scan_restitch_by_leaf {chain_count band_um chain_file} {
   # Group the scan flops by the net on their clock pin
   set groups [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock [[$inst findITerm CLK] getNet]
