@@ -14,6 +14,9 @@ CLONE_REPORT ?= $(WORK_HOME)/reports/asap7/gldpc_engine/base/3_3_clone.rpt
 CLOCK_DB ?= $(CHECKS_RESULTS)/4_cts.odb
 SHIFT_DB ?= $(CHECKS_RESULTS)/4_cts.odb
 SHIFT_EXTRA_SDC ?=
+SPARE_DB ?= $(CHECKS_RESULTS)/6_final.odb
+SPARE_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+SPARE_CHAINS ?= $(SCAN_CHAINS)
 
 # Liberty of one corner, SS or FF, with the macros' typical views
 CHECKS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -28,7 +31,7 @@ CHECKS_FAST_LIBS ?= $(call checks_libs,FF)
 CHECKS_OPENROAD = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -exit -threads $(CHECKS_THREADS)
 
-.PHONY: keepout-gds scan-check stage-report clone-record clock-report shift-check
+.PHONY: keepout-gds scan-check stage-report clone-record clock-report shift-check spare-check
 
 # Scan shift through every chain
 scan-check:
@@ -68,3 +71,13 @@ shift-check:
 KEEPOUT_GDS ?= $(CHECKS_RESULTS)/6_final.gds
 keepout-gds:
 	klayout -b -zz -r $(CURDIR)/scripts/check_keepout_gds.py -rd gds=$(KEEPOUT_GDS) -rd size=30
+
+# Spare cell groups in the database, then in the GDS as placed. Set SPARE_GDS empty to check a
+# placed database, which has no GDS.
+spare-check:
+	mkdir -p $(CHECKS_DIR)/spare
+	cp $(SPARE_DB) $(CHECKS_DIR)/spare/
+	cd $(CHECKS_DIR)/spare && DB=$(notdir $(SPARE_DB)) CHAINS=$(abspath $(SPARE_CHAINS)) LIST=spare_list.txt \
+		$(CHECKS_OPENROAD) -log spare_check.log $(CURDIR)/scripts/spare_check.tcl
+	$(if $(strip $(SPARE_GDS)),klayout -b -zz -r $(CURDIR)/scripts/spare_check_gds.py -rd gds=$(SPARE_GDS) \
+		-rd list=$(CHECKS_DIR)/spare/spare_list.txt,@echo "spare check: GDS part not run, SPARE_GDS is empty")

@@ -68,7 +68,40 @@ set stream [open $report]
 set lines [split [string trim [read $stream]] "\n"]
 close $stream
 file delete $report
-verdict "every endpoint constrained, clocked once, no loop" [lsearch -all -inline -not -exact $lines ""]
+
+# Leave out the spare flops, whose clock pins are tied low, by name. Any other unclocked pin
+# keeps its section, and a section whose pin list does not match its count fails.
+set kept {}
+set spare_pins 0
+set index 0
+while { $index < [llength $lines] } {
+  set line [lindex $lines $index]
+  incr index
+  if { ![regexp {^Warning: There (?:are|is) ([0-9]+) unclocked register/latch pins?\.$} $line -> count] } {
+    if { $line ne "" } {
+      lappend kept $line
+    }
+    continue
+  }
+  set others {}
+  set listed 0
+  while { $index < [llength $lines] && [regexp {^\s+(\S+)$} [lindex $lines $index] -> pin] } {
+    incr index
+    incr listed
+    if { [regexp {^spare_g[0-9]+_dff[01]/CLK$} $pin] } {
+      incr spare_pins
+    } else {
+      lappend others "  $pin"
+    }
+  }
+  if { $listed != $count } {
+    lappend kept "unparsed: '$line' lists $listed pins"
+  } elseif { [llength $others] > 0 } {
+    lappend kept "Warning: [llength $others] unclocked register/latch pins besides the spare flops" {*}$others
+  }
+}
+puts "check: $spare_pins spare flop clock pins, tied low, left out of the unclocked list"
+verdict "every endpoint constrained, clocked once, no loop" $kept
 
 # Check the macros: placed, inside the die, on the grid, clear of each other and of hard blockages
 set block [ord::get_db_block]

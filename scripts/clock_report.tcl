@@ -73,12 +73,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Leave out the spare flops by name, since their clock pins are tied low
 set register_pins {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
-  if {[lsearch -exact $macro_pins $pin] < 0} {
+  if {[regexp {^spare_g[0-9]+_dff[01]/CLK$} [get_full_name $pin]]} {
+    incr spare_pins
+  } elseif {[lsearch -exact $macro_pins $pin] < 0} {
     lappend register_pins $pin
   }
 }
+utl::info FLW 951 "clock report: $spare_pins spare flop clock pins left out"
 # Registers on functional port paths: captured from an input or launching to an output,
 # leaving out the clock, reset, test and scan ports
 set port_registers {}

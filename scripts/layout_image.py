@@ -39,6 +39,7 @@ groups = (
     ("lane 1", 0xd8653b),
     ("other logic", 0x2e9e4f),
     ("taps", 0xb0b0b0),
+    ("spare cells", 0x000000),
 )
 layout = pya.Layout()
 layout.dbu = 1.0 / dbu
@@ -52,6 +53,12 @@ for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLAC
     cell_width, cell_height = (round(size * dbu) for size in sizes[master])
     if orient in flipped:
         cell_width, cell_height = cell_height, cell_width
+    box = pya.Box(int(x), int(y), int(x) + cell_width, int(y) + cell_height)
+    if name.startswith("spare_"):
+        # Grow the spares, which are 0.3 um tall, so that each group shows as a block
+        top.shapes(layer["spare cells"]).insert(box.enlarged(round(0.6 * dbu), round(0.6 * dbu)))
+        counts["spare cells"] += 1
+        continue
     if master.startswith("fake"):
         group = "macros"
     elif master.startswith("TAPCELL"):
@@ -62,7 +69,7 @@ for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLAC
         group = "lane 1"
     else:
         group = "other logic"
-    top.shapes(layer[group]).insert(pya.Box(int(x), int(y), int(x) + cell_width, int(y) + cell_height))
+    top.shapes(layer[group]).insert(box)
     counts[group] += 1
 print("layout_image: " + ", ".join(f"{count} {group}" for group, count in counts.items()))
 

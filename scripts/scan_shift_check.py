@@ -173,8 +173,14 @@ def check_structure(chains, instances, aliases, models):
             net = instances[name][1].get("A", "")
 
     # Compare the listed flops with the netlist's scan flops
-    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
+    # Spare flops have D, SI, SE and CLK tied low and must stay off the chains
+    spare = re.compile(r"spare_g[0-9]+_dff[01]$")
+    spare_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH") and spare.match(name)}
+    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")} - spare_flops
     listed = {name for names in chains for name in names}
+    print(f"structure: {len(spare_flops)} spare flops left off the chains by name", flush=True)
+    for name in sorted(listed & spare_flops):
+        fail(f"chain file lists the spare flop {name}")
     for name in sorted(listed - scan_flops):
         fail(f"chain file lists {name}, which is no scan flop in the netlist")
 

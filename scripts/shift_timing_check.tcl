@@ -46,8 +46,14 @@ if {[get_clocks -quiet clk] eq ""} {
 # Collect the scan flops and their stitched SI pins
 set flops {}
 set open_si {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  # Spare flops stay off the chains with their pins tied low
+  if {[regexp {^spare_g[0-9]+_dff[01]$} [$inst getName]]} {
+    incr spare_flops
     continue
   }
   lappend flops [$inst getName]
@@ -58,7 +64,7 @@ foreach inst [$block getInsts] {
 if {[llength $flops] == 0} {
   utl::error FLW 965 "shift check: no scan flops in $::env(DB)"
 }
-utl::info FLW 966 "shift check: [llength $flops] scan flops, clock tree built $::clock_tree_built"
+utl::info FLW 966 "shift check: [llength $flops] scan flops, $spare_flops spare flops left out, clock tree built $::clock_tree_built"
 
 # Find the flops whose CLK sees no rising clock edge.
 # The clocks property still names clk behind an ICG held open, so read the arrival tags instead.
