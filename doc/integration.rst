@@ -162,6 +162,82 @@ whole shift. ``scan_en`` reaches every scan flop through a balanced buffer tree
 and is timed at one functional period, so a capture cycle may follow the last
 shift edge at full speed.
 
+Spare cells
+-----------
+
+From release 1.2 the base holds 56 groups of spare cells, so that a logic fix
+can be made in metal and via layers only. A group stands on each point of a
+20 um grid over the standard-cell area, on the axis of each SRAM channel, and
+beside the macros and the keep-out where a grid point fell on them, so every
+cell lies within 25 um (x plus y) of a group. The flow's report
+``3_3_spares.rpt`` lists each group's point and the rule that placed it, and
+``make spare-check`` prints the groups as placed in a final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - pins
+   * - ``spare_<group>_inv0``, ``_inv1``
+     - ``INVx2_ASAP7_75t_L``
+     - ``A`` to ``Y``
+   * - ``spare_<group>_nand0``, ``_nand1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - ``A``, ``B`` to ``Y``
+   * - ``spare_<group>_nor0``, ``_nor1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - ``A``, ``B`` to ``Y``
+   * - ``spare_<group>_aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - ``A1``, ``A2``, ``B1``, ``B2`` to ``Y``
+   * - ``spare_<group>_oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - ``A1``, ``A2``, ``B1``, ``B2`` to ``Y``
+   * - ``spare_<group>_xor``
+     - ``XOR2x1_ASAP7_75t_L``
+     - ``A``, ``B`` to ``Y``
+   * - ``spare_<group>_buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``A`` to ``Y``
+   * - ``spare_<group>_dff0``, ``_dff1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``D``, ``SI``, ``SE``, ``CLK`` to ``QN`` (inverted)
+   * - ``spare_<group>_tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - ``L``, on net ``spare_<group>_lo``
+
+Every input of a group is on the group's tie net ``spare_<group>_lo`` and every
+output is open. The gates, the buffer, the tie cell and the tie nets are
+dont_touch in the final database, so release the dont_touch of what you
+connect. The flops are not dont_touch, so that the tree builder is not stopped
+by them, and no repair changes them because no path reaches them.
+
+To use a gate, take its inputs off the tie net and join them to their new
+nets, and join its output to its loads. Leave the tie cell in place as long
+as any input of its group is still tied. Cut the tie net's wire between the
+pin and the rest of the net, so that the tie net keeps no dangling stub.
+
+A flop that you use needs three more connections, because it starts with every
+pin tied low:
+
+* ``CLK`` to the nearest leaf net of the clock tree (the nets named
+  ``clknet_*_leaf_*``). Choose a leaf whose flops are timed with the new
+  flop's launch and capture partners, and check setup and hold against
+  them, because the leaves' arrivals differ by up to the tree's skew.
+* ``SI`` and ``QN`` into the nearest chain, between two flops that follow each
+  other in ``scan_chains.txt``: the earlier flop's ``QN`` to the spare's
+  ``SI``, and the spare's ``QN`` to the later flop's ``SI``. The chain grows by
+  one flop and inverts once more.
+* ``SE`` to the ``scan_en`` branch that feeds those two flops.
+
+The ECO's record must state for each spare that it uses the cell, the nets that
+each pin joins, the clock leaf, the chain with the new order and length, and
+the new setup and hold slacks at the flop in both modes. Its sign-off
+configuration keeps the base layers (``[frozen]`` with ``keep`` holding
+``base_layers``) with no cell added, moved or removed, and the scan shift and
+shift-mode checks must run with the new chain file.
+
 Configuration
 -------------
 

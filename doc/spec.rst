@@ -454,6 +454,58 @@ A flip about the x axis would bring those 11 pins to the foot and push all 128
 read pins 47 to 84 um away from the lanes.
 Signals route on M1 to M7, and M8 and M9 carry power.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base holds spare gates and flops, so that a logic fix
+found after the base layers are made can be done in metal and via layers
+only. They are grouped. Each group holds two ``INVx2``, two ``NAND2x1``, two
+``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``XOR2x1``, one ``BUFx2``
+and two ``SDFHx1``, all LVT like the flops, with a ``TIELOx1`` of its own that
+drives every input of the group, the flops' ``D``, ``SI``, ``SE`` and ``CLK``
+included. Outputs are left open, so no spare switches and no spare flop is a
+sink of the clock tree. The flops are scan flops like every other flop, so a
+flop taken by an ECO can be spliced into a chain by metal. A group is 13 cells
+and 1.78 um2, placed in two rows around its point.
+
+An ECO connects a spare to nets within a few microns of it, so the bound that
+matters is the distance from any cell to the nearest spare: at most 25 um, x
+plus y, from a cell's centre to the centre of the nearest cell of a group. A
+20 um grid keeps every point of an open row within 20 um of a grid point,
+which leaves 5 um for the group's own size and for legalization. The groups
+stand on these points:
+
+* a grid of 20 um pitch whose first point is half a pitch (10 um) inside the
+  core's south-west corner;
+* on the axis of each SRAM channel, at every grid row that crosses it. The
+  grid's columns at x = 10.5, 50.5 and 90.5 um fall inside SRAMs and its
+  column at 30.5 um inside ``u_chan1``'s halo, so the 12 um of open rows in
+  each channel would otherwise be served only from its mouth;
+* a grid point that falls on a macro, its 1.08 um halo or the keep-out moves
+  to the nearest open site, unless a group already stands within 12 um
+  (x plus y) of that site;
+* along each core edge that the grid leaves more than 10 um away, a point at
+  every grid column, placed and merged the same way. The grid leaves 10.0 um
+  to the west and south edges, 7.6 um to the east edge and 12.0 um to the
+  north edge, so only the north edge gets such groups.
+
+On the 17,424 um2 of rows, 43 grid points of 400 um2 each would be expected.
+The plan gives 56 groups: 37 on free grid points, 8 on the two channel axes
+(4 each), 9 moved from a macro or the keep-out (4 beside the lane stores, 4
+along the east side of ``u_ext_b`` and 1 at the keep-out), and 2 at the north
+edge. That is 728 cells and 99.6 um2, 1.2% of the cell area, which adds 0.6
+points to the utilization of the rows. At global placement, every cell's
+centre lies within 23.2 um of a group's point, and every open site within
+21.9 um of a group's tie cell.
+
+The groups are created after global placement and register cloning, before
+the scan chains are stitched, so that the placement repair and the legalizer
+take them in with the logic. Spare gates, buffers and tie cells are kept
+dont_touch through every repair and in the final database, the tie nets too.
+The spare flops are not dont_touch, because a dont_touch flop stops the tree
+builder. They are left out of the stitch, the restitch and the cloning by
+name, so the 16 chains hold the same 8,766 flops as in release 1.0.
+
 Clocking and reset
 ------------------
 
