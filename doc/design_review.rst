@@ -9,6 +9,9 @@ second review of the plan added case S1. Cases C1 to C8 came from the full
 runs during closure, each from a run record, and are handled in the same way.
 Cases E1 to E4 came from the review of the plan for release 1.1, the
 functional ECO that holds the decoded output and status at 0 while not valid.
+The review of the plan for release 1.2, which adds spare cells to the base,
+gave cases S1 to S5 in the last table. Its S1 is not the first review's S1
+above.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +237,64 @@ functional ECO that holds the decoded output and status at 0 while not valid.
        with the changed ``clk`` arcs, are committed apart from release 1.0's.
      - Sign-off's ``rebuilt`` check in the ECO's configuration, and the
        patched bench's check a picosecond after every fall of ``rst_n``.
+
+Release 1.2: spare cells
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The placement gate fails on any line of ``check_setup``, which lists
+       every tied spare clock pin as unclocked (112 of them), and the clock
+       report stops at the first register clock pin without an arrival.
+     - high
+     - Both leave out the spare flops' clock pins by name and still fail on
+       any other unclocked register.
+     - CI's placement gate and ``make clock-report`` in full run 12's own
+       checks on both databases. Trial 12 (runs/place_12.rst) shows each
+       failing on a copy with one ordinary register's clock tied to a spare
+       tie net (``tests/cases/unclocked``).
+   * - S2
+     - A plain 20 um grid from the core origin leaves the SRAM channels and
+       the east edge more than 25 um from a group.
+     - medium
+     - The grid starts half a pitch inside the core, a group stands on each
+       channel's axis, points on a macro, its halo or the keep-out move to the
+       nearest free site, and edges more than 10 um from the grid get groups
+       of their own. The bound is 25 um from a cell's centre to a group's
+       nearest cell.
+     - ``make spare-check`` on both final databases of full run 12 and on the
+       placed database in CI. ``tests/cases/spare_check/run.sh`` shows it
+       failing with the group nearest the farthest cell removed (27.7 um), as
+       well as on each of the other rules.
+   * - S3
+     - A used spare flop without scan pins could never join a chain.
+     - medium
+     - The spare flops are ``SDFHx1`` with ``D``, ``SI``, ``SE`` and ``CLK``
+       tied low, left out of the stitch, the restitch, the cloning and both
+       scan checks by name.
+     - ``make spare-check`` (no spare on a chain), ``make scan-check`` and
+       ``make shift-check`` on both final databases of full run 12: 16 chains,
+       8,766 flops, 112 spare flops left out.
+   * - S4
+     - Every cell is placed again and the tree rebuilt, so the committed
+       views of both configurations fail ``rebuilt``.
+     - medium
+     - Both configurations' views are committed from a build of the release
+       1.2 flow.
+     - Sign-off's ``rebuilt`` in both configurations (runs/full_12.rst).
+   * - S5
+     - The tree stage cleared dont_touch on every instance before the
+       restitch, spares included.
+     - low
+     - The tree stage releases every dont_touch but the spares'.
+     - ``make spare-check`` on both final databases of full run 12 (gates,
+       buffers, tie cells and tie nets dont_touch), shown failing on a copy
+       with one gate's and one tie net's dont_touch cleared.
