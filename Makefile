@@ -58,9 +58,11 @@ route: grt
 
 # Setup and hold repair on the routed database, written as 5_route.odb for the finish
 include flow/eco.mk
+# ORFS's run target always runs, so a current stamp skips it: otherwise ECO 1's build, started
+# beside sign-off, would write the base's final database again while sign-off reads it
 eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(call stamp,eco)
+	if [ -f $(RESULTS)/stamps/eco.json ]; then echo "stages: eco kept"; else \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && $(call stamp,eco); fi
 
 # The outline from the synthesized area, as flow/outline.tcl derived the fixed numbers in
 # flow/floorplan.mk

@@ -35,8 +35,8 @@ ci-spare: ci-place
 
 # Fill, GDS and the final database
 final: eco
-	$(ORFS) finish
-	$(call stamp,finish)
+	if [ -f $(RESULTS)/stamps/finish.json ]; then echo "stages: finish kept"; else \
+		$(ORFS) finish && $(call stamp,finish); fi
 
 # Hand-off views, one session for each corner
 VIEWS_DIR ?= $(CURDIR)/build/views
