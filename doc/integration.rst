@@ -284,14 +284,17 @@ that respect, and every internal path through an SRAM is an estimate under a
 are estimates as well.
 
 Each view names its generator in its header. The LEF and both Liberty files
-under ``views/`` are those of release 1.0: committed from run 07, they equal
-the views that run 09, the release run, built (sign-off's ``rebuilt`` check,
-3 of 3), and sign-off holds them equal to every fresh build of the views.
-Release 1.1's LEF and Liberty files are under ``views/eco1/``, taken from full
-run 11's build of ECO 1, and the ECO's sign-off holds them equal to a fresh
-build in the same way.
+under ``views/`` are those of release 1.2's base, and those under
+``views/eco1/`` are release 1.2 with ECO 1, both taken from full run 12's
+build. Sign-off's ``rebuilt`` check holds each configuration's views equal to
+a fresh build. The LEF is the same as release 1.0's, since the spares change
+no pin, outline or obstruction, but every cell was placed again and the tree
+rebuilt, so the ``clk`` arcs, the port arcs and the port capacitances of the
+Liberty views changed.
 
-Release 1.0 is commit 1dcc4e9, signed off by full run 09 (SIGNOFF PASS).
-Release 1.1 is commit f6be83c, with ECO 1 built by full run 11. Integrate the
-views of the release that you take; the port budgets, the clock arrival above
-and the scan chain lengths are the same in both.
+Release 1.0 is commit 1dcc4e9 and release 1.1 commit f6be83c, each with its
+own views, and both still build from their commits. Release 1.2 has release
+1.1's function on a base with spare cells (see Release 1.2 in the README for
+the commit and the runs). Integrate the views of the release that you take;
+the port budgets and the scan chain lengths are the same in all three, and
+the clock arrival above moves with each build.

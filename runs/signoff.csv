@@ -4,20 +4,20 @@ gldpc_engine,bench_half_iteration_cycles,564
 gldpc_engine,bench_siso_latency_cycles,53
 gldpc_engine,bench_steady_from_ns,4482.84
 gldpc_engine,bench_steady_to_ns,20527.5
-gldpc_engine,cell_area_um2,8526
+gldpc_engine,cell_area_um2,8618.78
 gldpc_engine,coded_gbps,2.0423
 gldpc_engine,core_area_um2,25215.9
 gldpc_engine,die_area_um2,25562.2
 gldpc_engine,excepted_endpoints,552
 gldpc_engine,exceptions,5
-gldpc_engine,hold_slack_ns,0.004795
+gldpc_engine,hold_slack_ns,0.004023
 gldpc_engine,max_delays_ns,5.889
 gldpc_engine,period_ns,0.889
-gldpc_engine,power_mw,71.8875
-gldpc_engine,setup_slack_ns,0.012507
+gldpc_engine,power_mw,71.6355
+gldpc_engine,setup_slack_ns,0.008785
 gldpc_engine,synth_cells,57552
 gldpc_engine,timed_endpoints,37071
-gldpc_engine,wire_length_um,406556
+gldpc_engine,wire_length_um,406897
 gldpc_engine_eco1,bench_frame_cycles,4512
 gldpc_engine_eco1,bench_half_iteration_cycles,564
 gldpc_engine_eco1,bench_siso_latency_cycles,53
