@@ -495,12 +495,14 @@ The plan gives 56 groups: 37 on free grid points, 8 on the two channel axes
 along the east side of ``u_ext_b`` and 1 at the keep-out), and 2 at the north
 edge. That is 728 cells and 99.6 um2, 1.2% of the cell area, which adds 0.6
 points to the utilization of the rows. At global placement, every cell's
-centre lies within 23.2 um of a group's point, and every open site within
-21.9 um of a group's tie cell.
+centre lies within 23.2 um of a group's point and every open site within
+22.2 um of a group's tie cell, and in the final database every cell lies
+within 21.0 um of a spare (full run 12).
 
 The groups are created after global placement and register cloning, before
 the scan chains are stitched, so that the placement repair and the legalizer
-take them in with the logic. Spare gates, buffers and tie cells are kept
+take them in with the logic. A group whose point stands at the end of a row's
+free span keeps its cells inside the span. Spare gates, buffers and tie cells are kept
 dont_touch through every repair and in the final database, the tie nets too.
 The spare flops are not dont_touch, because a dont_touch flop stops the tree
 builder. They are left out of the stitch, the restitch and the cloning by
