@@ -23,17 +23,17 @@ gldpc_engine_eco1,bench_half_iteration_cycles,564
 gldpc_engine_eco1,bench_siso_latency_cycles,53
 gldpc_engine_eco1,bench_steady_from_ns,4482.84
 gldpc_engine_eco1,bench_steady_to_ns,20527.5
-gldpc_engine_eco1,cell_area_um2,8532.48
+gldpc_engine_eco1,cell_area_um2,8625.25
 gldpc_engine_eco1,coded_gbps,2.0423
 gldpc_engine_eco1,core_area_um2,25215.9
 gldpc_engine_eco1,die_area_um2,25562.2
 gldpc_engine_eco1,excepted_endpoints,684
 gldpc_engine_eco1,exceptions,5
-gldpc_engine_eco1,hold_slack_ns,0.004807
+gldpc_engine_eco1,hold_slack_ns,0.004022
 gldpc_engine_eco1,max_delays_ns,5.889
 gldpc_engine_eco1,period_ns,0.889
-gldpc_engine_eco1,power_mw,71.8932
-gldpc_engine_eco1,setup_slack_ns,0.012519
+gldpc_engine_eco1,power_mw,71.6407
+gldpc_engine_eco1,setup_slack_ns,0.008785
 gldpc_engine_eco1,synth_cells,57706
 gldpc_engine_eco1,timed_endpoints,37071
-gldpc_engine_eco1,wire_length_um,406821
+gldpc_engine_eco1,wire_length_um,407180
