@@ -289,7 +289,10 @@ Release 1.2: spare cells
      - medium
      - Both configurations' views are committed from a build of the release
        1.2 flow.
-     - Sign-off's ``rebuilt`` in both configurations (runs/full_12.rst).
+     - Sign-off's ``rebuilt`` in both configurations of the release commit
+       on full run 12's build, 3 of 3 each. Run 12 itself failed ``rebuilt``
+       on the views of releases 1.0 and 1.1, which its checkout still held
+       (runs/full_12.rst).
    * - S5
      - The tree stage cleared dont_touch on every instance before the
        restitch, spares included.

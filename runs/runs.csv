@@ -39,3 +39,5 @@ full_10,make signoff,0.0125,0.000,0.0048,,0,8526,"release 1.0 rebuilt from a cle
 eco1_01,eco1 sign-off,0.0125,0.000,0.0048,,2,8532,"ECO 1 on run 09's database, other nets held as special wires: 70 cells added, 172 nets rerouted, route 290 s, 0 router markers; SIGNOFF FAIL in routing (11 corner-spacing violations) and drc (2 M3.S.6 markers)"
 eco1_02,eco1 sign-off,0.0125,0.000,0.0048,,0,8532,"ECO 1 on run 10's database, 866 nets near the patch left regular: route 1,166 s, 0 router markers, 223 nets rerouted; SIGNOFF FAIL in routing (8 corner-spacing and end-of-line violations) and goals (nets_rerouted over the bound of 200 then set)"
 full_11,make signoff,0.0125,0.000,0.0048,,0,8532,"release 1.1 run from a clean checkout of 0af58b3 on run 10's build: release 1.0 SIGNOFF PASS (28); ECO 1 with a whole-die route of 51 min, 70 cells added, 609 nets rerouted, SIGNOFF FAIL only in rebuilt (FF view from eco1_02); both sets of own checks pass"
+place_12,global route,0.0306,0.000,0.0082,0,,8703,"spare trial on run 10's synthesis: 56 groups, 728 cells, 99.6 um2; setup at placement 68.92 ps (68.95 without spares), at global route 30.56 ps (30.49); groups overhung the keep-out at global placement until legalized, fixed by clamping before the release run"
+full_12,make signoff,0.0088,0.000,0.0040,,0,8619,"release 1.2: one make signoff from a clean checkout of bd6549c into an empty build folder, 256 min: base with 56 spare groups (728 cells) SIGNOFF FAIL only in rebuilt (release 1.0 views), ECO stage repaired setup -5.8 ps to +8.8 ps; ECO 1 SIGNOFF FAIL only in rebuilt (release 1.1 views), 70 cells added, 139 nets rerouted, route 43 min; all own checks pass, spare-check included; its views committed in 9d4e923 and abd8e29, whose sign-off on this build passed"

@@ -10,17 +10,22 @@ and two 128x64 two-port register files.
 **Release 1.0 is signed off**, by full run 09 (see Release 1.0). **Release 1.1
 is signed off on its own configuration**: it adds functional ECO 1, which holds
 the decoded output and the status word at 0 while their valid is 0, built by
-script on release 1.0's final database by full run 11, and sign-off of the
-release commit on that build gave SIGNOFF PASS, `--release` too (see Release
-1.1 for the runs, and what is open).
+script on release 1.0's final database (see Release 1.1). **Release 1.2 is
+signed off on run 12's build**: release 1.1's function on a base with 56
+groups of spare cells for metal-only ECOs. Full run 12 built the base and
+ECO 1 from a clean checkout into an empty build folder, and sign-off of the
+release commit on that build gave SIGNOFF PASS for both configurations,
+`--release` too; the run itself failed only `rebuilt`, on the views of the
+releases before (see Release 1.2, and what is open).
 
-![routed layout, full run 11 with ECO 1](runs/full_11_eco1_route.png)
+![routed layout, full run 12 with ECO 1](runs/full_12_eco1_route.png)
 
-Routed layout of release 1.1 (full run 11, ECO 1 on release 1.0's database),
-signal metals M2 (blue) to M7 (grey): the four
-SRAMs in two pin-facing pairs on the north edge, the lanes over the south strip
-and the east region, the lane stores on the south edge, and the 30 x 30 um
-keep-out at the northeast corner, where only the M5 to M7 grid crosses.
+Routed layout of release 1.2 (full run 12, ECO 1 on the base with spare
+cells), signal metals M2 (blue) to M7 (grey): the four SRAMs in two
+pin-facing pairs on the north edge, the lanes over the south strip and the
+east region, the lane stores on the south edge, and the 30 x 30 um keep-out at
+the northeast corner, where only the M5 to M7 grid crosses. The placed spare
+groups are shown in runs/full_12_place.png.
 
 ## Targets and results
 
@@ -29,35 +34,37 @@ Release 1.0's figures come from full run 09 (runs/full_09.rst), one
 otherwise; runs 07, 08, 10 and 11 gave the same figures from the same stages.
 Release 1.1's figures come from full run 11 (runs/full_11.rst), which built
 ECO 1 on run 10's final database, and from sign-off of the release commit on
-that build; "same" marks a figure that the ECO leaves as it was. Every path
+that build; release 1.2's from full run 12 (runs/full_12.rst) and sign-off of
+its release commit on that build; "same" marks a figure that the ECO leaves as it was. Every path
 through an SRAM rests on the macros' typical views under a 10% derate, and
 power and IR drop on their locked powers, so those figures are estimates.
 "function" is `make function` (sign-off's design, bench, coverage and mutant
 checks on the RTL), and "eco1-function" the same on the patched RTL.
 
-| target | required | release 1.0 | run | release 1.1 | run |
-|---|---|---|---|---|---|
-| clock at SS, setup | 889 ps, slack >= 0 | +12.5 ps after route (sign-off, both modes) | full_09 | +12.5 ps (sign-off, both modes); output ports +25.7 ps, was +173.4 | full_11 |
-| hold at FF | slack >= 0 | +4.8 ps (sign-off, both modes) | full_09 | +4.8 ps (sign-off, both modes); output ports +48.9 ps | full_11 |
-| half-iteration | <= 584 cycles | 564 | function | same | eco1-function |
-| SISO latency | <= 56 cycles | 53 | function | same | eco1-function |
-| four-iteration frame | <= 4,672 cycles | 4,512 | function, workload run | same | eco1-function |
-| coded throughput | >= 1.97 Gb/s | 2.04 Gb/s (8,192 / (4,512 x 0.889 ns)) | function, workload run | same | eco1-function |
-| size | about 48,000 cells, ceiling 96,000 | 57,552 at synthesis, 60,755 placed after route | full_09 | 57,706 at synthesis, 60,825 placed (70 added) | full_11 |
-| SLVT share | <= 35% of cells | 27.0% after route | full_03 | same, 70 LVT cells added | full_11 |
-| outline | 1.25:1 at 54%, die at most 25,570 um2 | 178.632 x 143.100 um (25,562 um2), 53.96% at the start, 58.8% after route | full_09 | same outline, 58.8% after the ECO | full_11 |
-| keep-out | no cells, no M1 to M4 in 30 x 30 um NE | none in the final database and the GDS; the LEF leaves it open on M1 to M4 | full_09 | same: none in the database, the GDS or the LEF | full_11 |
-| scan | 16 balanced chains | 16 chains of 548 and 547, all shifting | full_09 | same chains, all shifting | full_11 |
-| clock gates on the lane pipelines | present | 158 ICGs | full_09 | same | full_11 |
-| job report 1: SISO stages after route | 70 to 100% of the period at SS | 82.8 to 87.7% in all eight stages, the solve stage of lane 0 at 87.7% | full_09 | 82.8 to 87.7%, same | full_11 |
-| job report 2: high-fanout cloning | a scripted step on placed timing, slack before and after | 64 registers cloned into 140 copies on global placement, slack recorded before, after and after repair | full_09 | same record | full_11 |
-| coverage | 90% lines and branches | 100% lines, 98.0% branches | function | 100% lines, 98.0% branches | eco1-function |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function | 27 of 30, 19 of 20 | eco1-function |
-| clock tree | 60 ps clock slew at TT, port registers within 44.5 ps of their mean | 26.8 ps; port skew 29.6 ps at SS, none over | full_09 | 26.8 ps; port skew 31.2 ps at SS, none over | full_11 |
-| slew, capacitance, fanout | within the limits | met, every port buffered | full_09 | met, every port net with its single buffer | full_11 |
-| static IR drop | <= 3% per rail | VDD 1.60%, VSS 2.71% | full_09 | 2.71% on the worst rail | full_11 |
-| routing, DRC, antennas, LVS | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_09 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_11 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c |
+| target | required | release 1.0 | run | release 1.1 | run | release 1.2 | run |
+|---|---|---|---|---|---|---|---|
+| clock at SS, setup | 889 ps, slack >= 0 | +12.5 ps after route (sign-off, both modes) | full_09 | +12.5 ps (sign-off, both modes); output ports +25.7 ps, was +173.4 | full_11 | +8.8 ps (sign-off, func; shift +2,184.5 ps), 3.7 ps less than 1.0 (runs/full_12.rst); with ECO 1 +8.8 ps, output ports +54.5 ps | full_12 |
+| hold at FF | slack >= 0 | +4.8 ps (sign-off, both modes) | full_09 | +4.8 ps (sign-off, both modes); output ports +48.9 ps | full_11 | +4.0 ps (sign-off, both modes); with ECO 1 +4.0 ps, output ports +49.8 ps | full_12 |
+| half-iteration | <= 584 cycles | 564 | function | same | eco1-function | same | full_12 (bench in sign-off) |
+| SISO latency | <= 56 cycles | 53 | function | same | eco1-function | same | full_12 (bench in sign-off) |
+| four-iteration frame | <= 4,672 cycles | 4,512 | function, workload run | same | eco1-function | same | full_12 (bench in sign-off) |
+| coded throughput | >= 1.97 Gb/s | 2.04 Gb/s (8,192 / (4,512 x 0.889 ns)) | function, workload run | same | eco1-function | same | full_12 (bench in sign-off) |
+| size | about 48,000 cells, ceiling 96,000 | 57,552 at synthesis, 60,755 placed after route | full_09 | 57,706 at synthesis, 60,825 placed (70 added) | full_11 | 57,552 at synthesis, 61,449 placed after route (728 spares among them); with ECO 1 61,519 (70 added) | full_12 |
+| SLVT share | <= 35% of cells | 27.0% after route | full_03 | same, 70 LVT cells added | full_11 | not measured again | - |
+| outline | 1.25:1 at 54%, die at most 25,570 um2 | 178.632 x 143.100 um (25,562 um2), 53.96% at the start, 58.8% after route | full_09 | same outline, 58.8% after the ECO | full_11 | same outline, 59.1% after route | full_12 |
+| keep-out | no cells, no M1 to M4 in 30 x 30 um NE | none in the final database and the GDS; the LEF leaves it open on M1 to M4 | full_09 | same: none in the database, the GDS or the LEF | full_11 | same: none in the database, the GDS or the LEF, no spare in it | full_12 |
+| scan | 16 balanced chains | 16 chains of 548 and 547, all shifting | full_09 | same chains, all shifting | full_11 | same 16 chains of 548 and 547, all shifting; 112 spare flops off the chains | full_12 |
+| clock gates on the lane pipelines | present | 158 ICGs | full_09 | same | full_11 | same | full_12 |
+| job report 1: SISO stages after route | 70 to 100% of the period at SS | 82.8 to 87.7% in all eight stages, the solve stage of lane 0 at 87.7% | full_09 | 82.8 to 87.7%, same | full_11 | all eight within 70 to 100% | full_12 |
+| job report 2: high-fanout cloning | a scripted step on placed timing, slack before and after | 64 registers cloned into 140 copies on global placement, slack recorded before, after and after repair | full_09 | same record | full_11 | same 64 registers, 140 copies | full_12 |
+| coverage | 90% lines and branches | 100% lines, 98.0% branches | function | 100% lines, 98.0% branches | eco1-function | same (eco1-function) | full_12 (bench in sign-off) |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function | 27 of 30, 19 of 20 | eco1-function | same (eco1-function) | full_12 (bench in sign-off) |
+| clock tree | 60 ps clock slew at TT, port registers within 44.5 ps of their mean | 26.8 ps; port skew 29.6 ps at SS, none over | full_09 | 26.8 ps; port skew 31.2 ps at SS, none over | full_11 | 34.7 ps; port skew 34.8 ps at SS, none over | full_12 |
+| slew, capacitance, fanout | within the limits | met, every port buffered | full_09 | met, every port net with its single buffer | full_11 | met | full_12 |
+| static IR drop | <= 3% per rail | VDD 1.60%, VSS 2.71% | full_09 | 2.71% on the worst rail | full_11 | 2.70% on the worst rail | full_12 |
+| routing, DRC, antennas, LVS | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_09 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_11 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; the same with ECO 1 | full_12 |
+| spare cells (release 1.2) | groups within 25 um of every cell, inputs tied, dont_touch, off the chains | - | - | - | - | 56 groups, 728 cells, 99.6 um2; largest distance 20.95 um; `make spare-check` passes on both final databases and GDS | full_12 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 |
 
 ## What is closed and what is open
 
@@ -77,26 +84,44 @@ Closed for release 1.1: ECO 1 under `eco/eco1/` (RTL and bench patches, its
 design file, the script on release 1.0's final database and its make
 targets), its sign-off configuration with the `[frozen]` table and goals, the
 patched benches failing on release 1.0 and passing with coverage and mutants
-in CI, its own checks on the ECO's database, review cases E1 to E4, and
-release 1.1's views under `views/eco1/` (see Release 1.1).
+in CI, its own checks on the ECO's database, and review cases E1 to E4.
+
+Closed for release 1.2: the spare step in the flow (`flow/spares.tcl`), kept
+out of the stitch, restitch, cloning and both scan checks by name, with its
+gates, buffers, tie cells and tie nets dont_touch through every repair;
+`make spare-check` on both final databases and their GDS in `make signoff`
+and on the placed database in CI, with its bad-input cases
+(`tests/cases/spare_check`); the placement gate and clock report leaving out
+the spare flops and still failing on any other unclocked register
+(`tests/cases/unclocked`); review cases S1 to S5; the views of both
+configurations from full run 12; the ECO and finish stages kept by their
+stamps, so that ECO 1's build no longer runs them again beside the base's
+sign-off (it did in run 12, with the same database as a result).
 
 Open:
 
-- The ECO's detailed route covers the whole die and takes 51 min on 8
+- Release 1.2 was not built by one `make signoff` of the release commit
+  itself. Full run 12 built it from a clean checkout of bd6549c, which held
+  the old views, so both of its sign-offs failed `rebuilt` and nothing else;
+  the release commit adds run 12's views and figures, and its sign-off ran on
+  run 12's build (see Release 1.2). Another clean run of the release commit
+  takes about four hours and did not fit in the time left.
+- Release 1.2's base has 3.7 ps less setup slack at SS than release 1.0
+  (+8.8 ps against +12.5 ps). The cells of the worst path stand where they
+  stood, and one net of it lost a long-wire buffer in the repair
+  (runs/full_12.rst); the step was not changed for it.
+- The routed base missed setup by 5.8 ps and hold by 0.5 ps before the ECO
+  stage, whose repair and patch route (30 min) mended both. Its edit path has
+  now been through sign-off in run 12.
+- The ECO's detailed route covers the whole die and takes about 50 min on 8
   threads at 27 GB. Holding the other nets as special wires routed the patch
   in 5 to 19 min, but the router does not check corner spacing or end-of-line
   keep-out against special wires, and sign-off's routing check failed both
   trials (runs/eco1_01.rst, runs/eco1_02.rst).
-- ECO 1's build from the release commit itself was not repeated: run 11 built
-  it from commit 0af58b3, whose flow and ECO inputs equal the release
-  commit's, and its sign-off failed only `rebuilt`, on a committed FF view from
-  the earlier trial; the release commit carries run 11's view, and sign-off of
-  the release commit ran on run 11's build (see Release 1.1).
-- The release 1.0 ECO stage's own edit path (hold and setup repair) has still
-  not been through sign-off (runs/full_09.rst).
-- Setup slack at SS is +12.5 ps and hold slack at FF +4.8 ps, and ECO 1's
-  output ports have +25.7 ps at SS: met, with little margin, and resting in
-  part on the SRAMs' typical views.
+- Setup slack at SS (+8.8 ps) and hold slack at FF (+4.0 ps) are met with
+  little margin, and rest in part on the SRAMs' typical views.
+- No metal-only ECO has used the spares yet, so the integration notes' recipe
+  for connecting a spare gate or flop has not been tried on this base.
 
 RTL freeze: the RTL is frozen at commit a4224cb, the last change under `rtl/`;
 every full run since used it unchanged. The stage report's solve-stage miss of
@@ -169,8 +194,56 @@ The ECO added 70 cells and moved none, rerouted 609 nets (bound 1,500) in one
 detailed route of 51 min with 0 markers left, and left the design's setup at
 +12.5 ps (SS) and hold at +4.8 ps (FF); the output ports have +25.7 ps of setup
 at SS and +48.9 ps of hold at FF in the functional mode. Release 1.1's views
-are under `views/eco1/`; the integration notes give the rule and the new
+are under `views/eco1/` in commit f6be83c; the integration notes give the rule and the new
 clock-to-output arcs.
+
+## Release 1.2
+
+Release 1.2 is commit abd8e29: release 1.1's function on a new base that holds
+56 groups of spare cells for metal-only ECOs (728 cells, 99.6 um2; the
+specification's Spare cells section gives the plan, and the integration
+notes how to use them). The RTL, bench, constraints, outline, macros, pins,
+grid and clock plan are release 1.1's, and `make eco1` applies ECO 1 to the
+new base as before. Releases 1.0 (1dcc4e9) and 1.1 (f6be83c) keep their views
+and still build from their commits.
+
+The step was tried at placement and global route on the cached build first
+(trial 12, runs/place_12.rst): no slack lost, no overflow. Full run 12
+(runs/full_12.rst) is one `make signoff NUM_CORES=8` from a clean checkout
+of bd6549c into an empty build folder. It built the base and ECO 1 and ran
+both sign-offs and both sets of own checks:
+
+    SIGNOFF FAIL gldpc_engine (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF FAIL gldpc_engine_eco1 (not signed off): 28 passed; failed: rebuilt; not applicable: lock, antenna, levels, faults, record
+
+Each failed only `rebuilt`, on the Liberty views of releases 1.0 and 1.1 that
+bd6549c still held, and every own check passed on both databases, `make
+spare-check` included. Release 1.2 commits run 12's views and figures, and on
+clean checkouts with run 12's build (9d4e923 adds the base's views and
+figures, abd8e29 ECO 1's):
+
+    9d4e923, make signoff-run SIGNOFF_RECORD=      (record compared with runs/signoff.csv)
+    SIGNOFF PASS gldpc_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    9d4e923, signoff run signoff/gldpc_engine.toml --release
+    SIGNOFF PASS gldpc_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    abd8e29, make eco1-signoff-run SIGNOFF_RECORD=      (record compared with runs/signoff.csv)
+    SIGNOFF PASS gldpc_engine_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+    abd8e29, signoff run signoff/gldpc_engine_eco1.toml --release
+    SIGNOFF PASS gldpc_engine_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+
+`rebuilt` passed 3 of 3 in each, and abd8e29 changes nothing of the base
+from 9d4e923. `lock` had nothing to compare in the clones outside the
+project's folder; `signoff lock` in the project gave LOCK PASS.
+
+The base has +8.8 ps of setup at SS and +4.0 ps of hold at FF (release 1.0:
++12.5 and +4.8). The routed base missed setup by 5.8 ps, and the ECO stage's
+repair, run for the first time in a full run, mended it. The worst path is the
+same lane 0 look-up as in release 1.0, with its cells in the same places; one
+of its nets lost a long-wire buffer in the repair, and no spare stands in the
+path. ECO 1 added its 70 cells and moved none, rerouted 139 nets (bound
+1,500) in a 43 min detailed route, and left the output ports +54.5 ps of
+setup at SS and +49.8 ps of hold at FF. A clean `make signoff` of the release
+commit itself was not run (see the open items).
 
 ## Layout of the repository
 
@@ -179,13 +252,13 @@ clock-to-output arcs.
 | `rtl/` | SystemVerilog of the engine, one module per file (`rtl/files.txt` gives the order) |
 | `tb/` | top-level testbench, four-state check bench, macro and clock-gate models |
 | `model/` | bit-exact reference model, encoder and vector generator |
-| `tests/` | generated vectors (`tests/cases/`), lane unit test (`tests/unit/`) |
+| `tests/` | generated vectors and bad-input cases of the own checks (`tests/cases/`), lane unit test (`tests/unit/`) |
 | `constraints/` | SDC by mode: `func`, `shift` and the flow's own |
 | `flow/` | ORFS configuration and the Tcl of each stage |
 | `scripts/` | the block's own checks and reports |
 | `signoff/` | sign-off configurations of release 1.0 and of ECO 1, locked limits and open items |
 | `eco/eco1/` | ECO 1: RTL and bench patches, design file, script and make targets |
-| `views/` | release 1.0's LEF and Liberty views; release 1.1's under `views/eco1/` |
+| `views/` | release 1.2's LEF and Liberty views of the base; with ECO 1 under `views/eco1/` (releases 1.0 and 1.1 keep theirs in their commits) |
 | `runs/` | the runs table, run records and layout pictures |
 | `doc/` | specification, interface, design review and integration notes |
 
@@ -207,8 +280,9 @@ The test command, which CI runs, is
 
 It runs the model's self-test, the lane unit test, sign-off's design, bench,
 coverage and mutant checks on the RTL and on the RTL with ECO 1's patches
-applied, the flow through global placement with its checks, `signoff run
---early` on the placed database, and the floorplan check.
+applied, the flow through global placement with its checks, the spare check on the
+placed database, `signoff run --early` on the placed database, and the
+floorplan check.
 
 Other targets:
 
@@ -224,7 +298,8 @@ Other targets:
 | `make resume-plan` | which stages the next run keeps and which it reruns |
 | `make image-final` | the routed layout picture from the final GDS |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make check-floorplan`, `make keepout-gds`, `make lef-check`, `make xcheck`, `make scan-check`, `make stage-report`, `make clone-record`, `make clock-report`, `make shift-check` | the block's own checks |
+| `make check-floorplan`, `make keepout-gds`, `make lef-check`, `make xcheck`, `make scan-check`, `make stage-report`, `make clone-record`, `make clock-report`, `make shift-check`, `make spare-check` | the block's own checks |
+| `make image-place` | the placed layout picture, spare groups in black |
 
 Each flow stage is stamped with the hashes of the committed files that it
 reads (`flow/stages.txt`). A run keeps the results of every stage whose inputs
