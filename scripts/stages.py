@@ -6,6 +6,7 @@ import glob
 import hashlib
 import json
 import os
+import re
 import sys
 import time
 
@@ -49,26 +50,48 @@ def rtl_files():
         return json.load(stream)["files"]
 
 
+# An input under ${NAME}/ lies in the folder that the environment variable NAME gives, such as
+# an earlier configuration's stamps; its key keeps the variable, so that a build folder's place
+# does not enter the stamp
+OUTSIDE = re.compile(r"^\$\{(\w+)\}/(.+)$")
+
+
+def location(path):
+    match = OUTSIDE.match(path)
+    if not match:
+        return os.path.join(PROJECT, path)
+    folder = os.environ.get(match.group(1))
+    if not folder:
+        fail(f"input {path} needs the environment variable {match.group(1)}")
+    return os.path.join(folder, match.group(2))
+
+
 def input_files(patterns):
-    """The committed input files of a stage, relative to the project; each pattern must match."""
+    """The input files of a stage, relative to the project or to a ${NAME}/ folder; each pattern
+    must match."""
     files = []
     for pattern in patterns:
+        match = OUTSIDE.match(pattern)
         if pattern == "@rtl":
             matched = rtl_files()
+        elif match:
+            folder = location(f"${{{match.group(1)}}}/.")[:-1]
+            matched = sorted(f"${{{match.group(1)}}}/" + os.path.relpath(path, folder)
+                             for path in glob.glob(location(pattern)))
         else:
             matched = sorted(os.path.relpath(path, PROJECT)
                              for path in glob.glob(os.path.join(PROJECT, pattern)))
         if not matched:
             fail(f"input pattern {pattern} matches no file")
         for path in matched:
-            if not os.path.isfile(os.path.join(PROJECT, path)):
+            if not os.path.isfile(location(path)):
                 fail(f"input {path} is missing")
         files.extend(matched)
     return files
 
 
 def digest(path):
-    with open(os.path.join(PROJECT, path), "rb") as stream:
+    with open(location(path), "rb") as stream:
         return hashlib.sha256(stream.read()).hexdigest()
 
 
@@ -107,7 +130,7 @@ def restore(results_dir, settings, dry_run=False):
     newest = 0.0
     for _, _, inputs in stages:
         for path in input_files(inputs):
-            newest = max(newest, os.path.getmtime(os.path.join(PROJECT, path)))
+            newest = max(newest, os.path.getmtime(location(path)))
     moment = max(newest, time.time()) + 1.0
     valid = True
     for index, (stage, results, inputs) in enumerate(stages):
@@ -166,6 +189,7 @@ def record(results_dir, stage_name, settings):
 
 
 def main():
+    global TABLE
     parser = argparse.ArgumentParser(
         description="Stamp flow stages by the hashes of their inputs (record), keep the "
                     "results of unchanged stages and remove the rest (restore), or only say "
@@ -174,7 +198,10 @@ def main():
     parser.add_argument("results")
     parser.add_argument("stage", nargs="?")
     parser.add_argument("--settings", default="")
+    parser.add_argument("--table", default=TABLE,
+                        help="stage table, flow/stages.txt unless an ECO gives its own")
     args = parser.parse_args()
+    TABLE = os.path.abspath(args.table)
     if args.action in ("restore", "plan"):
         if args.stage:
             fail(f"{args.action} takes no stage")

@@ -4,7 +4,7 @@ ECO1_DIR = $(CURDIR)/eco/eco1
 ECO1_SRC = $(CURDIR)/build/eco1/src
 ECO1_CONFIG = signoff/gldpc_engine_eco1.toml
 
-.PHONY: eco1-src eco1-function eco1-synth eco1 eco1-route eco1-finish
+.PHONY: eco1-src eco1-function eco1-synth eco1 eco1-plan eco1-route eco1-finish eco1-views eco1-signoff-run eco1-own-checks eco1-checks eco1-signoff
 
 ECO1_RESULTS = $(WORK_HOME)/results/asap7/gldpc_engine/eco1
 ECO1_REPORTS = $(WORK_HOME)/reports/asap7/gldpc_engine/eco1
@@ -14,11 +14,7 @@ ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES='$(ECO1_RTL)'
 
 # Patch a copy of the release's RTL and benches
 eco1-src:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $(ECO1_DIR)/rtl.patch
-	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $(ECO1_DIR)/tb.patch
+	$(CURDIR)/scripts/patched_copy.sh $(ECO1_SRC) $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch
 
 # Synthesize the patched RTL, the ECO's reference netlist
 eco1-synth: eco1-src
@@ -32,10 +28,25 @@ export ECO1_TREE_CELL = BUFx8_ASAP7_75t_L
 # Thread count of the ECO's session, pinned so that its route repeats exactly
 ECO1_THREADS ?= 8
 
+# ECO 1's stages, stamped by content like the base's (eco/eco1/stages.txt), so that ECO 2, which
+# starts from ECO 1's final database, reruns neither the route nor the finish
+ECO1_SETTINGS = $(FLOW_SETTINGS) ECO1_THREADS=$(ECO1_THREADS) ECO1_GATE_CELL=$(ECO1_GATE_CELL) ECO1_TREE_CELL=$(ECO1_TREE_CELL)
+ECO1_STAGES = BASE_RESULTS=$(RESULTS) $(STAGES) --table $(ECO1_DIR)/stages.txt
+eco1_stamp = $(ECO1_STAGES) record $(ECO1_RESULTS) $(1) --settings '$(ECO1_SETTINGS)'
+eco1_kept = [ -f $(ECO1_RESULTS)/stamps/$(1).json ] && echo "eco1 stages: $(1) kept"
+
 # The ECO on release 1.0's final database, which the base flow rebuilds, then fill, GDS and
 # the final report in the ECO's own results
-eco1: final eco1-synth
-	$(MAKE) --no-print-directory eco1-route eco1-finish
+eco1: final
+	$(ECO1_STAGES) restore $(ECO1_RESULTS) --settings '$(ECO1_SETTINGS)'
+	$(MAKE) --no-print-directory eco1-src
+	$(call eco1_kept,synth) || { $(ECO1_ORFS) synth && $(call eco1_stamp,synth); }
+	$(call eco1_kept,route) || { $(MAKE) --no-print-directory eco1-route && $(call eco1_stamp,route); }
+	$(call eco1_kept,finish) || { $(MAKE) --no-print-directory eco1-finish && $(call eco1_stamp,finish); }
+
+# The stages that ECO 1's build would keep and rerun
+eco1-plan:
+	$(ECO1_STAGES) plan $(ECO1_RESULTS) --settings '$(ECO1_SETTINGS)'
 
 # The ECO's stages on the final database as it stands, without running the base flow
 eco1-route:
@@ -80,8 +91,12 @@ eco1-own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco1 own checks failed:$$failed"; exit 1; fi
 
-# From release 1.0's rebuilt database to the ECO's sign-off and own checks
-eco1-signoff: eco1
+# The views, sign-off and own checks of ECO 1's final database as it stands
+eco1-checks:
 	$(MAKE) --no-print-directory eco1-views
 	status=0; $(MAKE) --no-print-directory eco1-signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+
+# From release 1.0's rebuilt database to the ECO's sign-off and own checks
+eco1-signoff: eco1
+	$(MAKE) --no-print-directory eco1-checks
