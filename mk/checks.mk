@@ -17,6 +17,7 @@ SHIFT_EXTRA_SDC ?=
 SPARE_DB ?= $(CHECKS_RESULTS)/6_final.odb
 SPARE_GDS ?= $(CHECKS_RESULTS)/6_final.gds
 SPARE_CHAINS ?= $(SCAN_CHAINS)
+SPARE_USED ?=
 
 # Liberty of one corner, SS or FF, with the macros' typical views
 CHECKS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -73,11 +74,13 @@ keepout-gds:
 	klayout -b -zz -r $(CURDIR)/scripts/check_keepout_gds.py -rd gds=$(KEEPOUT_GDS) -rd size=30
 
 # Spare cell groups in the database, then in the GDS as placed. Set SPARE_GDS empty to check a
-# placed database, which has no GDS.
+# placed database, which has no GDS. SPARE_USED names the file of spares an ECO connected, one
+# instance a line; those are checked as connected, every other spare as before.
 spare-check:
 	mkdir -p $(CHECKS_DIR)/spare
 	cp $(SPARE_DB) $(CHECKS_DIR)/spare/
 	cd $(CHECKS_DIR)/spare && DB=$(notdir $(SPARE_DB)) CHAINS=$(abspath $(SPARE_CHAINS)) LIST=spare_list.txt \
+		USED=$(if $(strip $(SPARE_USED)),$(abspath $(strip $(SPARE_USED)))) \
 		$(CHECKS_OPENROAD) -log spare_check.log $(CURDIR)/scripts/spare_check.tcl
 	$(if $(strip $(SPARE_GDS)),klayout -b -zz -r $(CURDIR)/scripts/spare_check_gds.py -rd gds=$(SPARE_GDS) \
 		-rd list=$(CHECKS_DIR)/spare/spare_list.txt,@echo "spare check: GDS part not run, SPARE_GDS is empty")

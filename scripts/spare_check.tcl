@@ -30,6 +30,42 @@ foreach path [list $::env(DB) $::env(CHAINS)] {
     exit 2
   }
 }
+
+# Read the ECO's list of used spares
+# USED is optional: empty or unset, every spare is checked as unused. Set, the file must be
+# readable and name at least one cell, since an empty record more likely means a lost one.
+set used_path ""
+set used_lines {}
+if { [info exists ::env(USED)] && $::env(USED) ne "" } {
+  set used_path $::env(USED)
+  if { ![file isfile $used_path] } {
+    puts "spare check: missing SPARE_USED file $used_path"
+    exit 2
+  }
+  if { [catch { open $used_path } stream] } {
+    puts "spare check: cannot read SPARE_USED file $used_path: $stream"
+    exit 2
+  }
+  set text [read $stream]
+  close $stream
+  set line_number 0
+  foreach line [split $text "\n"] {
+    incr line_number
+    set line [string trim [regsub {#.*$} $line {}]]
+    if { $line eq "" } {
+      continue
+    }
+    if { ![regexp {^\S+$} $line] } {
+      puts "spare check: cannot parse line $line_number of $used_path, give one instance a line: $line"
+      exit 2
+    }
+    lappend used_lines [list $line_number $line]
+  }
+  if { [llength $used_lines] == 0 } {
+    puts "spare check: $used_path lists no spare cell; leave SPARE_USED empty when the ECO used none"
+    exit 2
+  }
+}
 set libraries [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_*.lib*]
 if { [llength $libraries] == 0 } {
   puts "spare check: no INVBUF liberty under $::env(PLATFORM_DIR)/lib/NLDM"
@@ -45,6 +81,7 @@ read_db $::env(DB)
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set keepout [lmap value [dict get [floorplan_plan] keepout] { expr { round($value * $dbu) } }]
 
 # Cells of a group: name suffix, master
@@ -55,6 +92,24 @@ set group_cells {
   xor XOR2x1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L dff0 SDFHx1_ASAP7_75t_L dff1 SDFHx1_ASAP7_75t_L
 }
 set flop_cells {dff0 dff1}
+
+# Signal pins of a cell: name, direction, net name (empty when open) and terminal
+proc signal_pins { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins [list [$mterm getName] [$mterm getIoType] [expr { $net eq "NULL" ? "" : [$net getName] }] $iterm]
+  }
+  return $pins
+}
+
+proc is_tie_net { name } {
+  return [regexp {^spare_g[0-9]+_lo$} $name]
+}
 
 # Collect the groups
 # A group is known by any of its cells or by its tie net, so that a group stripped of its
@@ -87,6 +142,32 @@ if { [llength $group_names] == 0 } {
   lappend problems "no spare cell group: no instance or net named spare_gNN_*"
 }
 verdict "spare cell groups found" $problems
+
+# Check the used list against the groups
+set used [dict create]
+if { $used_path ne "" } {
+  set problems {}
+  set cells [dict create]
+  foreach spare $spares {
+    dict set cells [[lindex $spare 2] getName] [lindex $spare 1]
+  }
+  foreach entry $used_lines {
+    lassign $entry line_number name
+    if { ![dict exists $cells $name] } {
+      lappend problems "line $line_number: $name is no spare cell of the database"
+    } elseif { [dict get $cells $name] eq "tielo" } {
+      lappend problems "line $line_number: $name is a group's tie cell, which stays a tie cell"
+    } elseif { [dict exists $used $name] } {
+      lappend problems "line $line_number: $name listed again, first on line [dict get $used $name]"
+    } else {
+      dict set used $name $line_number
+    }
+  }
+  puts "spare check: $used_path lists [llength $used_lines] spare cells used by the ECO"
+  verdict "SPARE_USED names spare cells of the database, each once" $problems
+} else {
+  puts "spare check: SPARE_USED not set, every spare checked as unused"
+}
 
 # Check each group's cells and masters
 set problems {}
@@ -130,11 +211,14 @@ foreach spare $spares {
 }
 verdict "every spare cell placed" $problems
 
-# Check the inputs and outputs of every spare cell
+# Check the inputs and outputs of every unused spare cell
 set input_problems {}
 set output_problems {}
 foreach spare $spares {
   lassign $spare group suffix inst
+  if { [dict exists $used [$inst getName]] } {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if { [$mterm getSigType] in {POWER GROUND} } {
@@ -153,8 +237,127 @@ foreach spare $spares {
     }
   }
 }
-verdict "every spare input, the flops' D, SI, SE and CLK included, on its group's tie net" $input_problems
-verdict "every spare output open" $output_problems
+verdict "every unused spare input, the flops' D, SI, SE and CLK included, on its group's tie net" $input_problems
+verdict "every unused spare output open" $output_problems
+
+# Check that every connected spare is listed
+# Connected means an input on any net but the group's tie net, or an output on a net. An open
+# input is no connection; the input check above reports it.
+set problems {}
+foreach spare $spares {
+  lassign $spare group suffix inst
+  if { $suffix eq "tielo" || [dict exists $used [$inst getName]] } {
+    continue
+  }
+  set reached {}
+  foreach pin [signal_pins $inst] {
+    lassign $pin pin_name direction net_name
+    if { $net_name ne "" && ($direction ne "INPUT" || $net_name ne "spare_${group}_lo") } {
+      lappend reached "$pin_name on $net_name"
+    }
+  }
+  if { [llength $reached] > 0 } {
+    lappend problems "[$inst getName] is connected but not listed in SPARE_USED: [join $reached {, }]"
+  }
+}
+verdict "every connected spare listed in SPARE_USED" $problems
+
+# Check each used spare's connections
+set problems {}
+foreach spare $spares {
+  lassign $spare group suffix inst
+  set name [$inst getName]
+  if { ![dict exists $used $name] } {
+    continue
+  }
+  set found {}
+  set pin_problems {}
+  set tied 1
+  foreach pin [signal_pins $inst] {
+    lassign $pin pin_name direction net_name iterm
+    set net [$iterm getNet]
+    if { $direction eq "INPUT" } {
+      if { $net_name ne "spare_${group}_lo" } {
+        set tied 0
+      }
+      lappend found "$pin_name [expr { $net_name eq "" ? "open" : "on $net_name" }]"
+      if { $net eq "NULL" } {
+        lappend pin_problems "$name/$pin_name is not connected"
+      } elseif { [$net getSigType] in {POWER GROUND} } {
+        lappend pin_problems "$name/$pin_name is on supply net $net_name"
+      } elseif { [is_tie_net $net_name] } {
+        lappend pin_problems "$name/$pin_name is on tie net $net_name"
+      }
+      continue
+    }
+    if { $net eq "NULL" } {
+      lappend found "$pin_name open"
+      lappend pin_problems "$name/$pin_name is open"
+      continue
+    }
+    set tied 0
+    set loads 0
+    set drivers {}
+    foreach other [$net getITerms] {
+      if { [$other getInst] eq $inst } {
+        continue
+      }
+      if { [[$other getMTerm] getIoType] eq "OUTPUT" } {
+        lappend drivers "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      } else {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        lappend drivers "port [$bterm getName]"
+      } else {
+        incr loads
+      }
+    }
+    lappend found "$pin_name on $net_name ($loads [expr { $loads == 1 ? "load" : "loads" }])"
+    if { [$net getSigType] in {POWER GROUND} } {
+      lappend pin_problems "$name/$pin_name is on supply net $net_name"
+    } elseif { $loads == 0 } {
+      lappend pin_problems "$name/$pin_name drives $net_name, which has no load"
+    }
+    if { [llength $drivers] > 0 } {
+      lappend pin_problems "$name/$pin_name drives $net_name, also driven by [join $drivers {, }]"
+    }
+  }
+  puts "spare check: used $name [[$inst getMaster] getName]: [join $found {, }]"
+  # Report a cell the ECO never reached in one line rather than pin by pin
+  if { $tied } {
+    lappend problems "$name is listed but still tied: inputs on spare_${group}_lo, output open"
+  } else {
+    lappend problems {*}$pin_problems
+  }
+}
+if { [dict size $used] > 0 } {
+  verdict "every used spare's inputs on signal nets other than the tie nets, its output loaded" $problems
+}
+
+# Check that the used spares stay where they were placed
+set problems {}
+set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr { $value / double($dbu) } }]
+foreach spare $spares {
+  set inst [lindex $spare 2]
+  if { ![dict exists $used [$inst getName]] } {
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  if { $status ni {PLACED FIXED} } {
+    lappend problems "[$inst getName] is $status, not PLACED or FIXED"
+  }
+  set box [$inst getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    lappend problems [format "%s at %.3f %.3f um reaches outside the core %.3f %.3f %.3f %.3f um" [$inst getName] \
+      [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] {*}$core_um]
+  }
+}
+if { [dict size $used] > 0 } {
+  verdict "every used spare PLACED or FIXED inside the core" $problems
+}
 
 # Check each tie net: the group's TIELOx1 L its only driver, its loads all in the group
 set problems {}
@@ -249,15 +452,22 @@ if { $chain_count == 0 || $known == 0 } {
   exit 2
 }
 
-# Check that no spare flop is on a chain
+# Check that no unused spare flop is on a chain
+# A used spare flop may join a chain, which is why the spares are scan flops.
 set problems {}
 foreach spare $spares {
   set name [[lindex $spare 2] getName]
+  if { [dict exists $used $name] } {
+    if { [dict exists $chain_flops $name] } {
+      puts "spare check: used $name is on chain [dict get $chain_flops $name]"
+    }
+    continue
+  }
   if { [dict exists $chain_flops $name] } {
     lappend problems "$name is on chain [dict get $chain_flops $name]"
   }
 }
-verdict "no spare flop on a scan chain" $problems
+verdict "no unused spare flop on a scan chain" $problems
 
 # Check the keep-out
 lassign $keepout kx0 ky0 kx1 ky1
@@ -430,7 +640,8 @@ close $stream
 puts "spare check: wrote [llength $spares] spare cells to $::env(LIST)"
 
 # Summary
-puts [format "spare check: %d groups, %d cells, %.2f um2" [llength $group_names] [llength $spares] $area]
+puts [format "spare check: %d groups, %d cells (%d used by the ECO), %.2f um2" [llength $group_names] [llength $spares] \
+  [dict size $used] $area]
 if { $worst ne "" } {
   lassign $worst name x y nearest
   puts [format "spare check: largest distance %.2f um, %s at %.3f %.3f um, nearest spare %s" \

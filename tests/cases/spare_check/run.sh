@@ -5,6 +5,7 @@
 #   PLACED_DB  legalized database with spare groups, CHAINS its scan chain file
 #   FINAL_DB   final database and FINAL_GDS its GDS, with or without spares
 #   WORK       scratch folder for the bad inputs and the logs
+# The used lists beside this script name groups g12, g20 and g51 to g53.
 set -u
 if [ $# -ne 5 ]; then
   echo "usage: $0 PLACED_DB CHAINS FINAL_DB FINAL_GDS WORK"
@@ -19,6 +20,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 scripts=$(cd "$here/../../../scripts" && pwd)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PLATFORM_DIR=$FLOW_HOME/platforms/asap7
+unset USED
 for path in "$placed_db" "$chains" "$final_db" "$final_gds"; do
   if [ ! -f "$path" ]; then
     echo "spare cases: missing $path"
@@ -45,14 +47,24 @@ judge() {
   fi
 }
 
-# Run the database check in its own folder: name, database, chain file, exit code, lines
-check_db() {
-  local name=$1 db=$2 chain_file=$3 expected=$4
-  shift 4
+# Run the database check in its own folder: name, database, chain file, used list, exit code, lines
+run_check() {
+  local name=$1 db=$2 chain_file=$3 used=$4 expected=$5
+  shift 5
   mkdir -p "$work/$name"
-  (cd "$work/$name" && DB=$db CHAINS=$chain_file LIST=spare_list.txt \
+  (cd "$work/$name" && DB=$db CHAINS=$chain_file LIST=spare_list.txt USED=$used \
     openroad -no_init -exit -threads 4 "$scripts/spare_check.tcl" > check.log 2>&1)
   judge "$name" "$work/$name/check.log" $? "$expected" "$@"
+}
+
+# Check with no used list: name, database, chain file, exit code, lines
+check_db() {
+  run_check "$1" "$2" "$3" "" "${@:4}"
+}
+
+# Check with a used list: name, database, list, exit code, lines
+check_used() {
+  run_check "$1" "$2" "$chains" "$3" "${@:4}"
 }
 
 # Write one bad input with make_bad.tcl: case, output, group
@@ -97,6 +109,34 @@ make_bad unplaced "$work/unplaced.odb"
 check_db unplaced "$work/unplaced.odb" "$chains" 1 "spare_g08_nor0 is UNPLACED"
 make_bad no_spares "$work/no_spares.odb"
 check_db no_spares "$work/no_spares.odb" "$chains" 1 "spare cell groups found ... FAILED"
+
+# Spares used by an ECO: listed and connected, connected but not listed, listed but tied, and
+# lists that name no spare or a spare twice
+make_bad used "$work/used.odb"
+check_used used "$work/used.odb" "$here/used.txt" 0 "spare check: all passed" \
+  "spare check: 56 groups, 728 cells (4 used by the ECO)" "spare check: used spare_g51_inv0 INVx2_ASAP7_75t_L: A on" \
+  "every used spare PLACED or FIXED inside the core ... ok"
+grep '^spare check: used ' "$work/used/check.log" | sed 's/^/spare cases:   /'
+check_db used_unlisted "$work/used.odb" "$chains" 1 "every connected spare listed in SPARE_USED ... FAILED" \
+  "spare_g51_aoi22 is connected but not listed in SPARE_USED: A1 on" "spare_g12_buf is connected but not listed in SPARE_USED"
+check_used used_short "$work/used.odb" "$here/used_short.txt" 1 \
+  "spare_g12_buf is connected but not listed in SPARE_USED: A on" "spare_g12_buf/Y drives eco_g12_buf"
+check_used used_tied "$work/used.odb" "$here/used_tied.txt" 1 \
+  "spare_g20_oai22 is listed but still tied: inputs on spare_g20_lo, output open"
+check_used used_unknown "$work/used.odb" "$here/used_unknown.txt" 1 \
+  "SPARE_USED names spare cells of the database, each once ... FAILED" \
+  "line 6: spare_g99_inv0 is no spare cell of the database" "line 7: spare_g51_inv0 listed again, first on line 4" \
+  "line 8: spare_g51_tielo is a group's tie cell"
+make_bad used_bad "$work/used_bad.odb"
+check_used used_bad "$work/used_bad.odb" "$here/used_bad.txt" 1 \
+  "spare_g52_inv0 is not dont_touch" "spare_g52_aoi22/B2 is on tie net spare_g52_lo" \
+  "spare_g52_oai22/A1 is on supply net VSS" "spare_g52_nand0/B is on tie net spare_g53_lo" \
+  "spare_g52_nor1/A is not connected" "spare_g52_buf/Y is open" "spare_g52_nor0/Y drives eco_g52_nor0, which has no load" \
+  "spare_g52_inv1/Y drives" "also driven by" "spare_g52_xor at 0.000" "reaches outside the core" \
+  "spare_g52_nand1 is FIRM, not PLACED or FIXED"
+check_used used_missing "$work/used.odb" "$work/absent_used.txt" 2 "spare check: missing SPARE_USED file $work/absent_used.txt"
+check_used used_empty "$work/used.odb" "$here/used_empty.txt" 2 "lists no spare cell; leave SPARE_USED empty"
+check_used used_parse "$work/used.odb" "$here/used_parse.txt" 2 "cannot parse line 2 of $here/used_parse.txt"
 
 # Inputs that cannot be judged
 mkdir -p "$work/no_chains"
