@@ -119,8 +119,9 @@ image-final:
 # Model, bench, sign-off and own checks
 include $(sort $(wildcard mk/*.mk))
 
-# Functional ECO 1 on the released database
+# Functional ECO 1 on the released database, and metal-only ECO 2 on ECO 1's
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 
 # The ECO with no edits on the routed database of WORK_HOME: every net must keep its routing
 eco-empty:

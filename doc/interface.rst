@@ -124,6 +124,34 @@ Framing errors
 
 A frame is never cut short by a configuration packet.
 
+From release 1.3 on, the configuration and iteration flags that a frame has
+taken are not lost when a new first beat cuts it short. They go into the
+status of the frame that cuts it, ORed with that frame's own flags. When the
+cutting frame is cut short in turn, it passes them on with its own, so a chain
+of cut frames carries them all into the frame that is finally decoded. Which
+frames are decoded, their decisions, the framing flag, which the cut sets
+anyway, and the status of frames that were not cut stay as in release 1.2, and
+so do the port timing and the shadow set. A frame that reset drops is not cut
+short, and its flags appear in no status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfers
+     - status of the decoded frame, up to release 1.2
+     - from release 1.3 on
+   * - a packet with a bad tag, part of a frame, then a whole frame
+     - framing
+     - framing, configuration
+   * - a packet with ``N = 0``, one beat of a frame, one beat of another, then
+       a whole frame
+     - framing
+     - framing, iteration
+   * - a packet with ``N = 5``, part of a frame, the first beat of a packet,
+       then a whole frame
+     - framing, configuration
+     - framing, configuration, iteration
+
 Configuration packets
 ---------------------
 
@@ -178,8 +206,10 @@ while a packet is open and no frame is being loaded drops the packet and
 itself, and sets both flags. A dropped packet leaves the shadow set unchanged. The flags of these cases and
 of the framing errors are collected from reset, or from the previous frame's
 first beat, and reported in the status of the next frame whose first beat is
-transferred, including a frame whose first beat caused the flag. Flags taken by a frame
-that is later cut short are dropped with it.
+transferred, including a frame whose first beat caused the flag. Up to
+release 1.2, flags taken by a frame that is later cut short are dropped with
+it. From release 1.3 on, the frame that cuts it takes them, as the framing
+errors above describe.
 
 Decoded output
 --------------

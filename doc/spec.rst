@@ -10,7 +10,8 @@ west edge, are decoded for 1 to 4 iterations, and leave as hard decisions and
 a status word on the east edge. What is seen at the ports is given in the
 interface document. This page gives the code, the arithmetic, the memories,
 the pipeline, the floorplan and the clocking. The reference model in
-``model/`` implements every rule here, and the RTL is bit-exact to it.
+``model/`` implements every rule here, and the RTL is bit-exact to it. The
+rule that release 1.3 adds for cut frames is in the model as ECO 2 patches it.
 
 Code
 ----
@@ -334,6 +335,24 @@ set is copied into that frame's own set, which the frame keeps until it has
 been decoded. The packet format and the error rules are in the interface
 document. After reset the shadow set holds 4 iterations, ``α_h = 8`` and
 ``β_h = 128`` for every ``h``.
+
+A frame's own set also holds its three status flags. At its first beat they
+are loaded with the flags collected since the previous first beat, or since
+reset, and those that the beat itself raises. Up to release 1.2 a frame that
+is cut short leaves its flags in its slot, where the cutting frame's first
+beat overwrites them.
+
+From release 1.3 on, a first beat that cuts a frame short also takes the cut
+frame's configuration and iteration flags, so that the interface's rule for
+cut frames holds. Only a cut gives a first beat the framing flag, and the
+loading slot changes only after a frame's last beat, so the cut frame's flags
+stand in the slot that the cutting frame loads. The parser therefore loads
+the configuration and iteration flags of the slot with the collected flags,
+the beat's flags and, where the beat has the framing flag, the slot's old
+flags. A chain of cuts carries every flag on in the same slot. A slot's flags
+are loaded only after the earlier frame in that slot has been decoded and its
+flags taken for its status, and reset leaves no frame partly loaded, so the
+first beat after reset has no framing flag and takes no old flags.
 
 SISO lane
 ---------
