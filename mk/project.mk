@@ -4,7 +4,7 @@ SIGNOFF_CONFIG ?= signoff/gldpc_engine.toml
 SIGNOFF_CORES ?= 8
 PLACED_DB ?= build/flow/results/asap7/gldpc_engine/base/3_3_place_gp.odb
 
-.PHONY: model-test cases lane-test function early ci ci-spare final views write-views signoff-run own-checks signoff
+.PHONY: model-test cases lane-test function early ci ci-spare final views write-views signoff-run own-checks signoff eco-signoff
 
 # Reference model self-test
 model-test:
@@ -27,7 +27,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Landing checks, aimed at 20 minutes
-ci: model-test lane-test function eco1-function ci-place ci-spare early check-floorplan
+ci: model-test lane-test function eco1-function eco2-model-test eco2-function eco2-bench-release ci-place ci-spare early check-floorplan
 
 # Spare groups on the placed database, which has no GDS yet
 ci-spare: ci-place
@@ -74,13 +74,23 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# From a clean checkout to GDS, the views, sign-off and the own checks, and beside them ECO 1
-# on the final database with its own sign-off and checks, logged apart and printed at the end
+# From a clean checkout to GDS, the views, sign-off and the own checks, and beside them one
+# background job for the ECOs, logged apart and printed at the end
 signoff: views
-	mkdir -p build/eco1
+	mkdir -p build/eco1 build/eco2
 	status=0; \
-	$(MAKE) --no-print-directory eco1-signoff > build/eco1/signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > build/eco1/signoff.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$eco || { status=1; echo "eco1: build or sign-off failed"; }; \
-	cat build/eco1/signoff.log; exit $$status
+	wait $$eco || { status=1; echo "eco1 or eco2: build or sign-off failed"; }; \
+	cat build/eco1/signoff.log build/eco2/signoff.log; exit $$status
+
+# ECO 1's build, then its sign-off beside ECO 2's build and sign-off. ECO 2 starts only once
+# ECO 1's finish has written the database that it patches, so that one route runs at a time.
+eco-signoff: eco1
+	mkdir -p build/eco2
+	status=0; \
+	{ $(MAKE) --no-print-directory eco2-stages && $(MAKE) --no-print-directory eco2-checks; } > build/eco2/signoff.log 2>&1 & eco2=$$!; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	wait $$eco2 || { status=1; echo "eco2: build or sign-off failed"; }; \
+	exit $$status
