@@ -37,3 +37,22 @@ gldpc_engine_eco1,setup_slack_ns,0.008785
 gldpc_engine_eco1,synth_cells,57706
 gldpc_engine_eco1,timed_endpoints,37071
 gldpc_engine_eco1,wire_length_um,407180
+gldpc_engine_eco2,bench_frame_cycles,4512
+gldpc_engine_eco2,bench_half_iteration_cycles,564
+gldpc_engine_eco2,bench_siso_latency_cycles,53
+gldpc_engine_eco2,bench_steady_from_ns,4482.84
+gldpc_engine_eco2,bench_steady_to_ns,20527.5
+gldpc_engine_eco2,cell_area_um2,8625.25
+gldpc_engine_eco2,coded_gbps,2.0423
+gldpc_engine_eco2,core_area_um2,25215.9
+gldpc_engine_eco2,die_area_um2,25562.2
+gldpc_engine_eco2,excepted_endpoints,684
+gldpc_engine_eco2,exceptions,5
+gldpc_engine_eco2,hold_slack_ns,0.004023
+gldpc_engine_eco2,max_delays_ns,5.889
+gldpc_engine_eco2,period_ns,0.889
+gldpc_engine_eco2,power_mw,71.6411
+gldpc_engine_eco2,setup_slack_ns,0.008785
+gldpc_engine_eco2,synth_cells,57555
+gldpc_engine_eco2,timed_endpoints,37071
+gldpc_engine_eco2,wire_length_um,407330

@@ -144,7 +144,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Bound set from the trial, reasoning below
+# The patch touches 19 nets: the 4 old next-state nets, the 4 flag outputs and beat_framing,
+# which gain spare inputs, the 2 tie nets, which lose them, and 8 new ones. The whole-die
+# route of trial eco2_01 rerouted exactly those 19 by sign-off's count and moved no
+# neighbour, and a second run of it wrote a byte-identical database. The allowance of 6 is
+# for neighbours that the router might move on an ECO 1 database built otherwise.
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 25
