@@ -85,12 +85,19 @@ signoff: views
 	wait $$eco || { status=1; echo "eco1 or eco2: build or sign-off failed"; }; \
 	cat build/eco1/signoff.log build/eco2/signoff.log; exit $$status
 
-# ECO 1's build, then its sign-off beside ECO 2's build and sign-off. ECO 2 starts only once
-# ECO 1's finish has written the database that it patches, so that one route runs at a time.
+# ECO 1's build, then ECO 2's, then both sign-offs side by side. ECO 2 starts only once ECO 1's
+# finish has written the database that it patches, and ECO 1's sign-off waits for ECO 2's route:
+# the route grows to 27 GB, and with two sign-offs beside it the trial reached 35 GB with the
+# route still 15 GB short of its peak, so one sign-off was stopped there.
 eco-signoff: eco1
 	mkdir -p build/eco2
 	status=0; \
-	{ $(MAKE) --no-print-directory eco2-stages && $(MAKE) --no-print-directory eco2-checks; } > build/eco2/signoff.log 2>&1 & eco2=$$!; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	wait $$eco2 || { status=1; echo "eco2: build or sign-off failed"; }; \
+	if $(MAKE) --no-print-directory eco2-stages > build/eco2/signoff.log 2>&1; then \
+		$(MAKE) --no-print-directory eco2-checks >> build/eco2/signoff.log 2>&1 & eco2=$$!; \
+		$(MAKE) --no-print-directory eco1-checks || status=1; \
+		wait $$eco2 || { status=1; echo "eco2: sign-off or own checks failed"; }; \
+	else \
+		status=1; echo "eco2: build failed"; \
+		$(MAKE) --no-print-directory eco1-checks; \
+	fi; \
 	exit $$status
