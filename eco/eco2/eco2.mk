@@ -10,7 +10,7 @@ ECO2_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.joi
 ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2 VERILOG_FILES='$(ECO2_RTL)'
 ECO2_PATCHES = $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch $(ECO2_DIR)/rtl.patch $(ECO2_DIR)/model.patch
 
-.PHONY: eco2-src eco2-synth eco2-function eco2 eco2-stages eco2-plan eco2-route eco2-finish eco2-views eco2-signoff-run eco2-own-checks eco2-checks eco2-signoff eco2-xcheck
+.PHONY: eco2-src eco2-synth eco2-function image-eco2 eco2 eco2-stages eco2-plan eco2-route eco2-finish eco2-views eco2-signoff-run eco2-own-checks eco2-checks eco2-signoff eco2-xcheck
 
 # Patch a copy of release 1.2's RTL, benches and model, ECO 1's patches first; ECO 2 needs no bench change
 eco2-src:
@@ -106,3 +106,12 @@ eco2-checks:
 # From ECO 1's rebuilt database to ECO 2's sign-off and own checks
 eco2-signoff: eco2
 	$(MAKE) --no-print-directory eco2-checks
+
+# Picture of the ECO's region from its GDS, the used spares in red and the changed flops in black
+ECO2_IMAGE = $(CURDIR)/build/eco2/eco2_region.png
+image-eco2:
+	mkdir -p $(dir $(ECO2_IMAGE))
+	DB=$(ECO2_RESULTS)/6_final.odb USED=$(ECO2_USED_SPARES) CHANGED=$(ECO2_DIR)/changed_flops.txt \
+		MARKS=$(CURDIR)/build/eco2/eco2_marks.txt $(CHECK_OPENROAD) scripts/eco_marks.tcl
+	GDS=$(ECO2_RESULTS)/6_final.gds MARKS=$(CURDIR)/build/eco2/eco2_marks.txt PNG=$(ECO2_IMAGE) WIDTH=700 MARGIN=8 \
+		klayout -b -zz -r scripts/eco_region_image.py
