@@ -301,3 +301,77 @@ Release 1.2: spare cells
      - ``make spare-check`` on both final databases of full run 12 (gates,
        buffers, tie cells and tie nets dont_touch), shown failing on a copy
        with one gate's and one tie net's dont_touch cleared.
+
+Release 1.3: metal-only ECO 2
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - A trial of ECO 2 followed by a clean release run of all three
+       configurations does not fit in one working session. Run 12 took 256
+       minutes for the base and ECO 1, and ECO 2's chain adds its synthesis,
+       whole-die route, extraction, finish, views and sign-off.
+     - high
+     - The trial runs on a kept build whose base and ECO 1 are current (full
+       run 12's). The release is one clean ``make signoff`` of all three
+       configurations, with ECO 2 chained after ECO 1's finish and the
+       sign-offs in parallel, started at the beginning of a session.
+     - Trial eco2_01 (runs/eco2_01.rst) on full run 12's build: ECO 2's
+       route and ``make signoff`` of all three configurations in 81 min. The
+       release run, with its start, end and critical path, is still to be
+       run and recorded.
+   * - M2
+     - Building ECO 2 on ECO 1 repeats ECO 1's route. ``eco1`` always ran
+       its route and finish and rewrote ``build/eco1/src``, so a target
+       depending on it would rerun a 27 GB whole-die route and rewrite ECO
+       1's database while ECO 1's sign-off reads it, and two such routes do
+       not fit in 47 GB.
+     - medium
+     - ECO 1's and ECO 2's synthesis, route and finish are stamped by
+       content (``eco/eco1/stages.txt``, ``eco/eco2/stages.txt``), with the
+       earlier configuration's stamps among the route's inputs. The patched
+       sources are replaced only when their content changes. ECO 2 runs after
+       ECO 1's finish in the same background job of ``make signoff``.
+     - ``make signoff`` on full run 12's build with ECO 1's stamps present
+       (runs/eco2_01.rst): every base and ECO 1 stage kept, ECO 2 built once.
+       The same trial found that ECO 1's sign-off, the base's and ECO 2's
+       route together would exceed the memory, so ECO 1's sign-off now waits
+       for ECO 2's route.
+   * - M3
+     - The bench cannot take a thirteenth run, and its case files are
+       shared, so a new run fails ``design`` in ECO 2's configuration and a
+       changed framing case fails the base's and ECO 1's benches.
+     - medium
+     - The cut cases go into ECO 2's own case data (``tests/cases/eco2``),
+       written by the patched model, holding the old framing sequence, and
+       selected by the framing run's ``+cases=`` plusarg in ECO 2's design
+       file.
+     - ``make eco2-function`` (bench, coverage, mutants on the patched RTL)
+       and ``make eco2-bench-release`` (the patched bench failing on release
+       1.2's RTL on the carried flags only, passing on the patched RTL), both
+       in CI. ``make function`` and ``make eco1-function`` still pass with
+       the shared case files unchanged.
+   * - M4
+     - No single spare gate makes the change, and the route must add no
+       diode. The next state ``D or (cut and Q)`` needs a non-inverting
+       AND-OR, but ``AOI22`` and ``OAI22`` invert, the flops have only
+       ``QN``, and no input can be tied high. ECO 1's script runs antenna
+       repair, and one diode breaks the goal of no cell added.
+     - low
+     - Each of the four flops takes an ``AOI22`` or ``OAI22`` and an
+       inverter, from two groups, with the flop's existing ``Q`` net and
+       ``beat_framing`` as inputs. ECO 2's script has no antenna repair and
+       stops on any antenna violation.
+     - The patch table in ``eco/eco2/eco2.tcl``. In trial eco2_01,
+       sign-off's ``equiv`` passed against the patched RTL's synthesis,
+       ``frozen`` passed with the base layers kept, ``goals`` with 0 cells
+       added, removed, resized and moved, and the route ended with no
+       antenna violation.

@@ -218,6 +218,34 @@ nets, and join its output to its loads. Leave the tie cell in place as long
 as any input of its group is still tied. Cut the tie net's wire between the
 pin and the rest of the net, so that the tie net keeps no dangling stub.
 
+Release 1.3's ECO 2 is the first change made this way. It connects eight
+gates of groups ``g51`` and ``g46`` (an ``AOI22``, an ``OAI22`` and both
+inverters of each), 6 and 14 um from the four flops that it changes, and
+moves each flop's ``D`` onto an inverter's output. In practice the recipe
+needed the following:
+
+* No spare gives a non-inverting AND-OR and no input can be tied high, so
+  ``D or (F and Q)`` takes two cells: ``AOI22`` with ``B1`` and ``B2`` on the
+  same net, or ``OAI22`` with ``D`` on ``A1`` and ``B1``, then an inverter.
+  A group holds one of each, so four such functions need two groups.
+* The scan flops have only ``QN``. The flop's true output is already a net
+  in the netlist, driven by an inverter on ``QN``, so take ``Q`` from there
+  instead of spending a spare inverter.
+* Release dont_touch on each spare that you reconnect and on its group's tie
+  net, and set it again after, so that the final database keeps dont_touch
+  on every spare and tie net.
+* Take up the wires of every net whose pins change, the tie nets included,
+  and route them with an incremental global route and a detailed route over
+  the whole die. Run no antenna repair and no timing repair, because a diode
+  or a buffer would add a cell. A path that misses is mended by choosing
+  other spares or a spare buffer.
+* List the used spares in a file and give it to ``make spare-check`` as
+  ``SPARE_USED``. The check then holds those spares as connected and fails
+  on a connected spare that the file does not name.
+
+Spare flops, their clock leaf and the scan splice below have not yet been
+used by an ECO, so that part of the recipe is untried.
+
 A flop that you use needs three more connections, because it starts with every
 pin tied low:
 
@@ -292,9 +320,15 @@ no pin, outline or obstruction, but every cell was placed again and the tree
 rebuilt, so the ``clk`` arcs, the port arcs and the port capacitances of the
 Liberty views changed.
 
+Those under ``views/eco2/`` are ECO 2's, release 1.2 with the flags of a cut
+frame kept, made in metal and via layers only on ECO 1's final database. Its
+LEF and SS view equal ECO 1's, and its FF view differs from ECO 1's by at
+most 0.23 ps in 60 values (the ``llr_ready`` arcs the most), from the 19
+rerouted nets, in trial eco2_01's build.
+
 Release 1.0 is commit 1dcc4e9 and release 1.1 commit f6be83c, each with its
 own views, and both still build from their commits. Release 1.2 has release
 1.1's function on a base with spare cells (see Release 1.2 in the README for
 the commit and the runs). Integrate the views of the release that you take;
-the port budgets and the scan chain lengths are the same in all three, and
+the port budgets and the scan chain lengths are the same in all of them, and
 the clock arrival above moves with each build.
