@@ -202,9 +202,17 @@ connected and every other spare tied:
    spare check: 56 groups, 728 cells (8 used by the ECO), 99.61 um2
    spare check: all passed
 
-The ECO's views were then committed (LEF and SS view equal to ECO 1's, FF
-view within 0.23 ps), with the figures in ``runs/signoff.csv`` and the
-``nets_rerouted`` bound of 25.
+The ECO's views were then committed in 7e49d84 (LEF and SS view equal to
+ECO 1's, FF view within 0.23 ps), with the figures in ``runs/signoff.csv``
+and the ``nets_rerouted`` bound of 25. On a fresh clone of 7e49d84 with the
+same build:
+
+.. code-block:: text
+
+   make eco2-signoff-run SIGNOFF_RECORD=      (record compared)
+   SIGNOFF PASS gldpc_engine_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+   signoff run signoff/gldpc_engine_eco2.toml --release
+   SIGNOFF PASS gldpc_engine_eco2: 30 passed; not applicable: lock, antenna, levels, faults
 
 .. image:: eco2_01_region.png
 

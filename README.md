@@ -24,8 +24,9 @@ flags of a frame that a new first beat cuts short into the status of the
 frame that cuts it. Eight spare gates were reconnected, and no cell was
 added, removed, resized or moved. On full run 12's build, `make signoff` kept
 the base and ECO 1 and built ECO 2, whose sign-off failed only `rebuilt`
-before its views were committed (trial eco2_01, see Release 1.3). The clean
-`make signoff` of all three configurations that releases it has not been run.
+before its views were committed, and passed, `--release` too, once they
+were (trial eco2_01, see Release 1.3). The clean `make signoff` of all three
+configurations that releases it has not yet given its verdict.
 
 ![routed layout, full run 12 with ECO 1](runs/full_12_eco1_route.png)
 
@@ -73,7 +74,7 @@ checks on the RTL), and "eco1-function" the same on the patched RTL.
 | static IR drop | <= 3% per rail | VDD 1.60%, VSS 2.71% | full_09 | 2.71% on the worst rail | full_11 | 2.70% on the worst rail | full_12 | 2.70% on the worst rail | eco2_01 |
 | routing, DRC, antennas, LVS | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_09 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_11 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; the same with ECO 1 | full_12 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; 19 nets rerouted (bound 25) | eco2_01 |
 | spare cells (release 1.2) | groups within 25 um of every cell, inputs tied, dont_touch, off the chains | - | - | - | - | 56 groups, 728 cells, 99.6 um2; largest distance 20.95 um; `make spare-check` passes on both final databases and GDS | full_12 | 8 of 728 used (g51, g46), every other spare tied; `make spare-check` with the used list passes | eco2_01 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 | SIGNOFF FAIL only in `rebuilt` before the views were committed (28 passed, `frozen`, `equiv` and `goals` among them) | eco2_01 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 | SIGNOFF PASS, 30 passed (`frozen`, `equiv` and `goals` among them), `--release` PASS, on run 12's build with the views of 7e49d84; `make signoff` there failed only `rebuilt` before they were committed | eco2_01, sign-off of 7e49d84 |
 
 ## What is closed and what is open
 
@@ -303,9 +304,16 @@ ps of hold in both modes. `make signoff` kept every stage of the base and ECO
 ECO 2 failed only `rebuilt`, on views that were not yet committed; ECO 1's
 sign-off was stopped for memory beside ECO 2's route and run again. Every own
 check passed on the three databases, the spare check with the 8 used spares
-listed. ECO 2's views were then committed, and its sign-off on the same build
-is recorded below. Release 1.3's own release run, one clean `make signoff`,
-is open.
+listed. ECO 2's views were then committed (7e49d84), and on a fresh clone of
+that commit with the same build:
+
+    make eco2-signoff-run SIGNOFF_RECORD=      (record compared with runs/signoff.csv)
+    SIGNOFF PASS gldpc_engine_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+    signoff run signoff/gldpc_engine_eco2.toml --release
+    SIGNOFF PASS gldpc_engine_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+
+`signoff lock` in the project gave LOCK PASS with ECO 2's locked limits.
+Release 1.3's own release run, one clean `make signoff`, is open.
 
 ## Layout of the repository
 
