@@ -327,7 +327,7 @@ Release 1.3: metal-only ECO 2
      - Trial eco2_01 (runs/eco2_01.rst) on full run 12's build: ECO 2's
        route and ``make signoff`` of all three configurations in 81 min. The
        release run, with its start, end and critical path, is still to be
-       run and recorded.
+       completed and recorded.
    * - M2
      - Building ECO 2 on ECO 1 repeats ECO 1's route. ``eco1`` always ran
        its route and finish and rewrote ``build/eco1/src``, so a target

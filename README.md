@@ -121,14 +121,14 @@ by content, and ECO 2 chained after ECO 1's finish in `make signoff`, with ECO
 
 Open:
 
-- Release 1.3 has no release run yet: one `make signoff` from a clean
+- Release 1.3 has no completed release run yet: one `make signoff` from a clean
   checkout of the commit that holds ECO 2's views, into an empty build
   folder, with SIGNOFF PASS for `gldpc_engine`, `gldpc_engine_eco1` and
   `gldpc_engine_eco2`, every own check on the three databases and `--release`
   on all three. Its critical path is about five hours (the base to its final
-  database, ECO 1's route and finish, ECO 2's route, finish and sign-off),
-  so it did not fit after the trial in the same session. Until then ECO 2 is
-  signed off only on run 12's build (see Release 1.3).
+  database, ECO 1's route and finish, ECO 2's route, finish and sign-off).
+  Until it completes, ECO 2 is signed off only on run 12's build (see
+  Release 1.3).
 - Release 1.2 was not built by one `make signoff` of the release commit
   itself. Full run 12 built it from a clean checkout of bd6549c, which held
   the old views, so both of its sign-offs failed `rebuilt` and nothing else;
