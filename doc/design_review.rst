@@ -325,9 +325,11 @@ Release 1.3: metal-only ECO 2
        configurations, with ECO 2 chained after ECO 1's finish and the
        sign-offs in parallel, started at the beginning of a session.
      - Trial eco2_01 (runs/eco2_01.rst) on full run 12's build: ECO 2's
-       route and ``make signoff`` of all three configurations in 81 min. The
-       release run, with its start, end and critical path, is still to be
-       completed and recorded.
+       route and ``make signoff`` of all three configurations in 81 min.
+       Full run 13 (runs/full_13.rst), the release run, started at 21:48 UTC
+       and ended after 259.7 min with SIGNOFF PASS for all three; its
+       critical path was the base to its views (131 min), ECO 1's build (57
+       min), ECO 2's build (52 min) and ECO 2's checks (21 min).
    * - M2
      - Building ECO 2 on ECO 1 repeats ECO 1's route. ``eco1`` always ran
        its route and finish and rewrote ``build/eco1/src``, so a target
@@ -342,6 +344,7 @@ Release 1.3: metal-only ECO 2
        ECO 1's finish in the same background job of ``make signoff``.
      - ``make signoff`` on full run 12's build with ECO 1's stamps present
        (runs/eco2_01.rst): every base and ECO 1 stage kept, ECO 2 built once.
+       Full run 13's log shows one route for each configuration.
        The same trial found that ECO 1's sign-off, the base's and ECO 2's
        route together would exceed the memory, so ECO 1's sign-off now waits
        for ECO 2's route.

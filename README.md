@@ -18,15 +18,16 @@ release commit on that build gave SIGNOFF PASS for both configurations,
 `--release` too; the run itself failed only `rebuilt`, on the views of the
 releases before (see Release 1.2, and what is open).
 
-**Release 1.3 is built and tried, not yet released.** It adds metal-only ECO 2
-on ECO 1's final database, which carries the configuration and iteration
-flags of a frame that a new first beat cuts short into the status of the
-frame that cuts it. Eight spare gates were reconnected, and no cell was
-added, removed, resized or moved. On full run 12's build, `make signoff` kept
-the base and ECO 1 and built ECO 2, whose sign-off failed only `rebuilt`
-before its views were committed, and passed, `--release` too, once they
-were (trial eco2_01, see Release 1.3). The clean `make signoff` of all three
-configurations that releases it has not yet given its verdict.
+**Release 1.3 is signed off**, by full run 13: it adds metal-only ECO 2 on
+ECO 1's final database, which carries the configuration and iteration flags
+of a frame that a new first beat cuts short into the status of the frame
+that cuts it. Eight spare gates were reconnected, and no cell was added,
+removed, resized or moved. One `make signoff` from a clean checkout of the
+release commit fe2964f into an empty build folder gave SIGNOFF PASS for the
+base, ECO 1 and ECO 2, every own check passed on the three databases, and
+`--release` passed on all three (see Release 1.3). The same run built release
+1.2's views again from a commit that holds them, which closes release 1.2's
+open item.
 
 ![routed layout, full run 12 with ECO 1](runs/full_12_eco1_route.png)
 
@@ -74,7 +75,7 @@ checks on the RTL), and "eco1-function" the same on the patched RTL.
 | static IR drop | <= 3% per rail | VDD 1.60%, VSS 2.71% | full_09 | 2.71% on the worst rail | full_11 | 2.70% on the worst rail | full_12 | 2.70% on the worst rail | eco2_01 |
 | routing, DRC, antennas, LVS | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_09 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_11 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; the same with ECO 1 | full_12 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; 19 nets rerouted (bound 25) | eco2_01 |
 | spare cells (release 1.2) | groups within 25 um of every cell, inputs tied, dont_touch, off the chains | - | - | - | - | 56 groups, 728 cells, 99.6 um2; largest distance 20.95 um; `make spare-check` passes on both final databases and GDS | full_12 | 8 of 728 used (g51, g46), every other spare tied; `make spare-check` with the used list passes | eco2_01 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 | SIGNOFF PASS, 30 passed (`frozen`, `equiv` and `goals` among them), `--release` PASS, on run 12's build with the views of 7e49d84; `make signoff` there failed only `rebuilt` before they were committed | eco2_01, sign-off of 7e49d84 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 | one clean `make signoff`: SIGNOFF PASS for the base (28), ECO 1 (29) and ECO 2 (29, `frozen`, `equiv` and `goals` among them), with the figures recorded; `--release` PASS on all three (29, 30, 30) | full_13 |
 
 ## What is closed and what is open
 
@@ -108,7 +109,7 @@ configurations from full run 12; the ECO and finish stages kept by their
 stamps, so that ECO 1's build no longer runs them again beside the base's
 sign-off (it did in run 12, with the same database as a result).
 
-Closed for release 1.3, on trial eco2_01's build: ECO 2 under `eco/eco2/`
+Closed for release 1.3, by full run 13 and trial eco2_01: ECO 2 under `eco/eco2/`
 (RTL and model patches, case data of its own in `tests/cases/eco2`, design
 file, script with its patch table, used-spare list, stage table and make
 targets), its sign-off configuration with `frozen` keeping the base layers and
@@ -117,24 +118,13 @@ on release 1.2's RTL on the carried flags only, and ECO 2's bench, coverage
 and mutants, in CI; `make spare-check` with `SPARE_USED`, shown failing on a
 connected spare that the list leaves out; ECO 1's and ECO 2's stages stamped
 by content, and ECO 2 chained after ECO 1's finish in `make signoff`, with ECO
-1's sign-off after ECO 2's route; review cases M1 to M4; ECO 2's views.
+1's sign-off after ECO 2's route; review cases M1 to M4; ECO 2's views; one
+clean `make signoff` of the release commit with SIGNOFF PASS for all three
+configurations, which also built the views of release 1.2 that the commit
+holds (release 1.2's open item).
 
 Open:
 
-- Release 1.3 has no completed release run yet: one `make signoff` from a clean
-  checkout of the commit that holds ECO 2's views, into an empty build
-  folder, with SIGNOFF PASS for `gldpc_engine`, `gldpc_engine_eco1` and
-  `gldpc_engine_eco2`, every own check on the three databases and `--release`
-  on all three. Its critical path is about five hours (the base to its final
-  database, ECO 1's route and finish, ECO 2's route, finish and sign-off).
-  Until it completes, ECO 2 is signed off only on run 12's build (see
-  Release 1.3).
-- Release 1.2 was not built by one `make signoff` of the release commit
-  itself. Full run 12 built it from a clean checkout of bd6549c, which held
-  the old views, so both of its sign-offs failed `rebuilt` and nothing else;
-  the release commit adds run 12's views and figures, and its sign-off ran on
-  run 12's build (see Release 1.2). Another clean run of the release commit
-  takes about four hours and did not fit in the time left.
 - Release 1.2's base has 3.7 ps less setup slack at SS than release 1.0
   (+8.8 ps against +12.5 ps). The cells of the worst path stand where they
   stood, and one net of it lost a long-wire buffer in the repair
@@ -271,24 +261,50 @@ same lane 0 look-up as in release 1.0, with its cells in the same places; one
 of its nets lost a long-wire buffer in the repair, and no spare stands in the
 path. ECO 1 added its 70 cells and moved none, rerouted 139 nets (bound
 1,500) in a 43 min detailed route, and left the output ports +54.5 ps of
-setup at SS and +49.8 ps of hold at FF. A clean `make signoff` of the release
-commit itself was not run (see the open items).
+setup at SS and +49.8 ps of hold at FF. Release 1.2's commit itself was not
+built by a clean `make signoff`; full run 13 later built its views again, from
+release 1.3's commit, which holds them unchanged (see Release 1.3).
 
 ## Release 1.3
 
-Release 1.3 will be release 1.2 with ECO 2, built in metal and via layers
-only on ECO 1's final database. From release 1.3 on, the configuration and
-iteration flags that a frame has taken go into the status of the frame that
-cuts it short, ORed with that frame's own, along a chain of cuts too (the
-interface document, section Framing errors). The RTL change is one term in
-the configuration parser (`eco/eco2/rtl.patch`). Each of the four flag flops
-takes an `AOI22` or `OAI22` and an inverter of spare groups `g51` and `g46`,
-with `beat_framing` as the cut and the flop's existing `Q` net, as the patch
-table in `eco/eco2/eco2.tcl` gives; sign-off's `equiv` proves the result
-against the patched RTL's synthesis.
+Release 1.3 is commit fe2964f (local tag `release-1.3`): release 1.2 with ECO
+2, built in metal and via layers only on ECO 1's final database. From release
+1.3 on, the configuration and iteration flags that a frame has taken go into
+the status of the frame that cuts it short, ORed with that frame's own, along
+a chain of cuts too (the interface document, section Framing errors). The
+RTL change is one term in the configuration parser (`eco/eco2/rtl.patch`).
+Each of the four flag flops takes an `AOI22` or `OAI22` and an inverter of
+spare groups `g51` and `g46`, with `beat_framing` as the cut and the flop's
+existing `Q` net, as the patch table in `eco/eco2/eco2.tcl` gives; sign-off's
+`equiv` proves the result against the patched RTL's synthesis. Releases 1.0
+(1dcc4e9), 1.1 (f6be83c) and 1.2 (abd8e29) keep their views and still build
+from their commits.
 
-Trial eco2_01 (runs/eco2_01.rst) ran on full run 12's build, whose base and
-ECO 1 are current. `make eco2-route` and then `make signoff` with the
+Full run 13 (runs/full_13.rst) is one `make signoff NUM_CORES=8` from a clean
+checkout of fe2964f into an empty build folder, 259.7 min, exit status 0.
+Each configuration was routed once, ECO 2 after ECO 1's finish:
+
+    SIGNOFF PASS gldpc_engine: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS gldpc_engine_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF PASS gldpc_engine_eco2: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+`rebuilt` passed 3 of 3 in each, so the views of all three configurations
+that the commit holds were built again, and every own check passed on the
+three databases. On the same build:
+
+    signoff run signoff/gldpc_engine.toml --release          SIGNOFF PASS gldpc_engine: 29 passed
+    signoff run signoff/gldpc_engine_eco1.toml --release     SIGNOFF PASS gldpc_engine_eco1: 30 passed
+    signoff run signoff/gldpc_engine_eco2.toml --release     SIGNOFF PASS gldpc_engine_eco2: 30 passed
+
+(not applicable in each: lock, antenna, levels, faults, and frozen for the
+base; `signoff lock` in the project gives LOCK PASS). ECO 2 changed no cell,
+rerouted 19 nets (bound 25) in a 42 min whole-die route, and left the
+design's slack at +8.8 ps of setup at SS and +4.0 ps of hold at FF; its
+changed pins kept at least +439.3 ps of setup and +36.9 ps of hold in both
+modes.
+
+Before the release run, trial eco2_01 (runs/eco2_01.rst) ran on full run
+12's build, whose base and ECO 1 are current. `make eco2-route` and then `make signoff` with the
 committed scripts each routed the patch over the whole die (41 and 42.5 min,
 0 markers, no antenna violation) and wrote byte-identical databases. ECO 2
 added, removed, resized and moved no cell, rerouted exactly the 19 nets that
@@ -313,7 +329,6 @@ that commit with the same build:
     SIGNOFF PASS gldpc_engine_eco2: 30 passed; not applicable: lock, antenna, levels, faults
 
 `signoff lock` in the project gave LOCK PASS with ECO 2's locked limits.
-Release 1.3's own release run, one clean `make signoff`, is open.
 
 ## Layout of the repository
 
