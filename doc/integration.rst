@@ -324,7 +324,9 @@ Those under ``views/eco2/`` are ECO 2's, release 1.2 with the flags of a cut
 frame kept, made in metal and via layers only on ECO 1's final database. Its
 LEF and SS view equal ECO 1's, and its FF view differs from ECO 1's by at
 most 0.23 ps in 60 values (the ``llr_ready`` arcs the most), from the 19
-rerouted nets, in trial eco2_01's build.
+rerouted nets, in trial eco2_01's build. Full run 13, release 1.3's run from a
+clean checkout, built the views of all three configurations again, equal to
+those committed.
 
 Release 1.0 is commit 1dcc4e9 and release 1.1 commit f6be83c, each with its
 own views, and both still build from their commits. Release 1.2 has release
