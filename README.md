@@ -16,7 +16,8 @@ groups of spare cells for metal-only ECOs. Full run 12 built the base and
 ECO 1 from a clean checkout into an empty build folder, and sign-off of the
 release commit on that build gave SIGNOFF PASS for both configurations,
 `--release` too; the run itself failed only `rebuilt`, on the views of the
-releases before (see Release 1.2, and what is open).
+releases before, and full run 13 later built those views again from release
+1.3's commit (see Release 1.2).
 
 **Release 1.3 is signed off**, by full run 13: it adds metal-only ECO 2 on
 ECO 1's final database, which carries the configuration and iteration flags
