@@ -29,14 +29,15 @@ if {[info exists ::env(SDC_ONLY)] && $::env(SDC_ONLY) ne ""} {
   exit 0
 }
 
-# Extract once, at the slow corner, and reuse the SPEF at the fast one
-if {[file exists $::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
+# Extract once, at the slow corner, and reuse the SPEF at the fast one. Extraction alone leaves
+# the timer without wire parasitics, so the slow session reads its SPEF back as the fast one does;
+# before release 1.4 it did not, and the SS models held bare pin loads and no wire delay.
+if {![file exists $::env(SPEF)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(SPEF)
 }
+read_spef $::env(SPEF)
 
 # Write the timing model of this corner
 set output $::env(OUTPUT)

@@ -53,7 +53,14 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Hand the extracted parasitics to the timer through a SPEF: extraction alone leaves the timer
+  # without wire parasitics, which before release 1.4 left the routed report's wire delay out
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(REPORT)].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   # Clock nets route on M4 to M7 (the platform's MIN_CLK_ROUTING_LAYER), so estimate them at
   # M5's resistance, as the tree builder does, rather than the platform's clock figure
