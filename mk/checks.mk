@@ -32,7 +32,7 @@ CHECKS_FAST_LIBS ?= $(call checks_libs,FF)
 CHECKS_OPENROAD = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -exit -threads $(CHECKS_THREADS)
 
-.PHONY: keepout-gds scan-check stage-report clone-record clock-report shift-check spare-check
+.PHONY: keepout-gds scan-check stage-report clone-record clock-report shift-check spare-check vt-check lib-spef-check lib-spef-cases
 
 # Scan shift through every chain
 scan-check:
@@ -84,3 +84,34 @@ spare-check:
 		$(CHECKS_OPENROAD) -log spare_check.log $(CURDIR)/scripts/spare_check.tcl
 	$(if $(strip $(SPARE_GDS)),klayout -b -zz -r $(CURDIR)/scripts/spare_check_gds.py -rd gds=$(SPARE_GDS) \
 		-rd list=$(CHECKS_DIR)/spare/spare_list.txt,@echo "spare check: GDS part not run, SPARE_GDS is empty")
+
+# Vt shares of the cells against the requirements' bar of 35% SLVT; the script states what a
+# cell is. MAX_SLVT is the bar in percent.
+VT_DB ?= $(CHECKS_RESULTS)/6_final.odb
+MAX_SLVT ?= 35
+vt-check:
+	mkdir -p $(CHECKS_DIR)/vt
+	cd $(CHECKS_DIR)/vt && DB=$(abspath $(VT_DB)) MAX_SLVT=$(MAX_SLVT) REPORT=vt_share.txt \
+		$(CHECKS_OPENROAD) -log vt_share.log $(CURDIR)/scripts/vt_share.tcl
+
+# Input pin loads of the committed Liberty views, SS and FF, against the extracted parasitics
+# that the build's views were written from, with the load pins' capacitance at each corner
+LIB_CHECK_VIEWS ?= $(CURDIR)/views
+LIB_CHECK_SPEF ?= $(VIEWS_DIR)/gldpc_engine.spef
+LIB_CHECK_DB ?= $(CHECKS_RESULTS)/6_final.odb
+lib-spef-check:
+	mkdir -p $(CHECKS_DIR)/lib_spef
+	cd $(CHECKS_DIR)/lib_spef && DB=$(abspath $(LIB_CHECK_DB)) LOADS=port_loads.txt \
+		$(CHECKS_OPENROAD) -log port_loads.log $(CURDIR)/scripts/port_loads.tcl
+	status=0; \
+	python3 $(CURDIR)/scripts/check_lib_spef.py --view $(LIB_CHECK_VIEWS)/gldpc_engine_ss.lib --spef $(LIB_CHECK_SPEF) \
+		--loads $(CHECKS_DIR)/lib_spef/port_loads.txt --libs $(CHECKS_SLOW_LIBS) \
+		--report $(CHECKS_DIR)/lib_spef/lib_spef_ss.txt || status=1; \
+	python3 $(CURDIR)/scripts/check_lib_spef.py --view $(LIB_CHECK_VIEWS)/gldpc_engine_ff.lib --spef $(LIB_CHECK_SPEF) \
+		--loads $(CHECKS_DIR)/lib_spef/port_loads.txt --libs $(CHECKS_FAST_LIBS) \
+		--report $(CHECKS_DIR)/lib_spef/lib_spef_ff.txt || status=1; \
+	exit $$status
+
+# The Liberty check's cases on hand-written inputs, each passing or failing as listed
+lib-spef-cases:
+	bash $(CURDIR)/tests/lib_spef_cases.sh

@@ -4,7 +4,7 @@ SIGNOFF_CONFIG ?= signoff/gldpc_engine.toml
 SIGNOFF_CORES ?= 8
 PLACED_DB ?= build/flow/results/asap7/gldpc_engine/base/3_3_place_gp.odb
 
-.PHONY: model-test cases lane-test function early ci ci-spare final views write-views signoff-run own-checks signoff eco-signoff
+.PHONY: model-test cases lane-test function early ci ci-spare ci-vt final views write-views signoff-run own-checks signoff eco-signoff
 
 # Reference model self-test
 model-test:
@@ -27,11 +27,17 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Landing checks, aimed at 20 minutes
-ci: model-test lane-test function eco1-function eco2-model-test eco2-function eco2-bench-release ci-place ci-spare early check-floorplan
+ci: model-test lane-test function eco1-function eco2-model-test eco2-function eco2-bench-release ci-place ci-spare ci-vt \
+	lib-spef-cases early check-floorplan
 
 # Spare groups on the placed database, which has no GDS yet
 ci-spare: ci-place
 	$(MAKE) --no-print-directory spare-check SPARE_DB=$(PLACED_DB) SPARE_GDS=
+
+# Vt shares on the placed database at the bar, and the Vt check's failing cases
+ci-vt: ci-place
+	$(MAKE) --no-print-directory vt-check VT_DB=$(PLACED_DB)
+	bash tests/vt_cases.sh $(PLACED_DB)
 
 # Fill, GDS and the final database
 final: eco
@@ -64,12 +70,14 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
 # The block's own checks on the routed design; each runs, and make reports every failure
-OWN_CHECKS = check-floorplan keepout-gds lef-check scan-check xcheck stage-report clone-record clock-report shift-check spare-check
+OWN_CHECKS = check-floorplan keepout-gds lef-check scan-check xcheck stage-report clone-record clock-report shift-check spare-check \
+	vt-check lib-spef-check
 own-checks:
 	failed=""; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DESIGN=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final.v \
 			SCAN_NETLIST=$(RESULTS)/6_final.v STAGE_DB=$(RESULTS)/6_final.odb CLOCK_DB=$(RESULTS)/6_final.odb \
 			SHIFT_DB=$(RESULTS)/6_final.odb SPARE_DB=$(RESULTS)/6_final.odb SPARE_GDS=$(RESULTS)/6_final.gds \
+			VT_DB=$(RESULTS)/6_final.odb LIB_CHECK_DB=$(RESULTS)/6_final.odb \
 			|| failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

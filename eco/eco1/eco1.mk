@@ -79,7 +79,8 @@ eco1-signoff-run:
 
 # The block's own checks on the ECO's final database, with the patched four-state bench; the
 # scan chains and the clone record are the release's, which the ECO keeps
-ECO1_OWN_CHECKS = check-floorplan keepout-gds lef-check scan-check eco1-xcheck stage-report clone-record clock-report shift-check spare-check
+ECO1_OWN_CHECKS = check-floorplan keepout-gds lef-check scan-check eco1-xcheck stage-report clone-record clock-report shift-check spare-check \
+	vt-check lib-spef-check
 eco1-own-checks:
 	failed=""; for check in $(ECO1_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DESIGN=$(ECO1_RESULTS)/6_final.odb NETLIST=$(ECO1_RESULTS)/6_final.v \
@@ -87,6 +88,7 @@ eco1-own-checks:
 			STAGE_DB=$(ECO1_RESULTS)/6_final.odb CLOCK_DB=$(ECO1_RESULTS)/6_final.odb SHIFT_DB=$(ECO1_RESULTS)/6_final.odb \
 			KEEPOUT_GDS=$(ECO1_RESULTS)/6_final.gds VIEWS_DIR=$(ECO1_VIEWS) CHECKS_DIR=$(CURDIR)/build/eco1/checks \
 			SPARE_DB=$(ECO1_RESULTS)/6_final.odb SPARE_GDS=$(ECO1_RESULTS)/6_final.gds SPARE_CHAINS=$(RESULTS)/scan_chains.txt \
+			VT_DB=$(ECO1_RESULTS)/6_final.odb LIB_CHECK_DB=$(ECO1_RESULTS)/6_final.odb LIB_CHECK_VIEWS=$(CURDIR)/views/eco1 \
 			XCHECK_DIR=$(CURDIR)/build/eco1/xcheck || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco1 own checks failed:$$failed"; exit 1; fi

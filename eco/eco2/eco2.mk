@@ -85,7 +85,8 @@ eco2-xcheck: eco2-src
 # The block's own checks on ECO 2's final database; the chains and the clone record are the
 # base's, which the ECO keeps, and the spare check takes the spares that the ECO used
 ECO2_USED_SPARES = $(ECO2_DIR)/used_spares.txt
-ECO2_OWN_CHECKS = check-floorplan keepout-gds lef-check scan-check eco2-xcheck stage-report clone-record clock-report shift-check spare-check
+ECO2_OWN_CHECKS = check-floorplan keepout-gds lef-check scan-check eco2-xcheck stage-report clone-record clock-report shift-check spare-check \
+	vt-check lib-spef-check
 eco2-own-checks:
 	failed=""; for check in $(ECO2_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DESIGN=$(ECO2_RESULTS)/6_final.odb NETLIST=$(ECO2_RESULTS)/6_final.v \
@@ -93,6 +94,7 @@ eco2-own-checks:
 			STAGE_DB=$(ECO2_RESULTS)/6_final.odb CLOCK_DB=$(ECO2_RESULTS)/6_final.odb SHIFT_DB=$(ECO2_RESULTS)/6_final.odb \
 			KEEPOUT_GDS=$(ECO2_RESULTS)/6_final.gds VIEWS_DIR=$(ECO2_VIEWS) CHECKS_DIR=$(CURDIR)/build/eco2/checks \
 			SPARE_DB=$(ECO2_RESULTS)/6_final.odb SPARE_GDS=$(ECO2_RESULTS)/6_final.gds SPARE_CHAINS=$(RESULTS)/scan_chains.txt \
+			VT_DB=$(ECO2_RESULTS)/6_final.odb LIB_CHECK_DB=$(ECO2_RESULTS)/6_final.odb LIB_CHECK_VIEWS=$(CURDIR)/views/eco2 \
 			SPARE_USED=$(ECO2_USED_SPARES) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco2 own checks failed:$$failed"; exit 1; fi
