@@ -30,25 +30,30 @@ Clock and reset
 ---------------
 
 ``clk`` is the only clock. The block's Liberty views give the clock latency to
-its registers, so balance the top's tree to that insertion delay. In full run
-09, the run of release 1.0, sign-off read the mean clock arrival at the
-registers, from the ``clk`` pin with its assumed driver, as follows:
+its registers as the ``clk`` pin's minimum and maximum clock tree paths, so
+balance the top's tree to that insertion delay. In the views of release 1.4's
+base, built by full run 14, and in the clock report on that run's final
+database (extracted parasitics, no driver on ``clk``):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - mean arrival at the registers
+     - clock tree path in the view, min to max
+     - clock report, registers' insertion: min, mean, max
    * - SS
-     - 379 ps
-   * - TT
-     - 277 ps
+     - 325.7 to 422.2 ps
+     - 373.3, 410.0, 451.2 ps
    * - FF
-     - 220 ps
+     - 192.3 to 251.9 ps
+     - 223.4, 237.4, 272.0 ps
 
-The SRAM clock pins hang on the register tree and arrive within a few ps of
-the registers' mean. These figures move with each run, so take them from the
-views of the run that you integrate.
+The view gives the largest of rise and fall. Before release 1.4 the SS views
+held no wire parasitics, and gave 249.5 to 349.1 ps for the same base; do not
+balance to the SS views of releases 1.0 to 1.3. The SRAM clock pins hang on
+the register tree and arrive within a few ps of the registers' mean (SS
+400.5 ps, FF 233.0 ps). These figures move with each build, so take them from
+the views of the release that you integrate.
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside with two
 flops, so no timing to ``clk`` is required on it beyond its bounded delay.
@@ -97,40 +102,53 @@ the block adds the reset gate, the valid's buffer and the port gate, and the
 ports are 0 throughout reset.
 
 The gate adds one stage to every gated port, and the valid's buffer a second,
-so the arcs from ``clk`` move as below (the largest of rise and fall at
-5.76 fF, from the views of release 1.0 and of release 1.1, both built by full
-run 11). They rest on
-the SRAMs' typical views for the clock tree's load and are estimates in that
+so the arcs from ``clk`` move as below: the largest of rise and fall at
+5.76 fF, from the views of release 1.4 built by full run 14, where the base
+has release 1.0's ungated outputs and ECO 1 the gates (ECO 2 moves them by
+under 1 ps). The arcs include the clock tree path above. They rest on the
+SRAMs' typical views for the clock tree's load and are estimates in that
 respect.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - release 1.0 at SS
-     - release 1.1 at SS
-     - release 1.0 at FF
-     - release 1.1 at FF
+     - base at SS
+     - ECO 1 at SS
+     - base at FF
+     - ECO 1 at FF
    * - ``dec_data``
-     - 354 to 376 ps
-     - 486 ps
-     - 256 to 274 ps
-     - 381 to 387 ps
+     - 446.9 to 507.6 ps
+     - 631.6 to 636.2 ps
+     - 261.6 to 286.3 ps
+     - 382.4 to 387.6 ps
    * - ``dec_sof``, ``dec_eof``
-     - 376 to 399 ps
-     - 486 ps
-     - 261 to 276 ps
-     - 370 to 372 ps
+     - 447.4 to 476.9 ps
+     - 621.5 to 622.7 ps
+     - 260.7 to 275.7 ps
+     - 371.4 to 372.7 ps
    * - ``stat_word``
-     - 371 to 378 ps
-     - 486 ps
-     - 256 to 276 ps
-     - 370 to 408 ps
+     - 440.9 to 484.2 ps
+     - 627.3 to 656.7 ps
+     - 257.3 to 277.8 ps
+     - 374.8 to 403.9 ps
    * - ``dec_valid``, ``stat_valid``
-     - 425 ps
-     - 430 to 431 ps
-     - 336 ps
-     - 341 ps
+     - 557.1 to 557.3 ps
+     - 564.0 ps
+     - 337.5 to 337.6 ps
+     - 342.1 ps
+   * - ``llr_ready``
+     - 597.0 ps
+     - 597.0 ps
+     - 352.2 ps
+     - 352.2 ps
+
+The SS views of releases 1.0 to 1.3 were written without wire parasitics
+(the FF views had them), so their SS arcs are 76 to 194 ps below these, their
+SS clock tree path about 75 ps below, and each SS input pin gives only its
+bare pin load (``llr_valid`` 0.52 fF against 16.33 fF). Time the block at SS
+with release 1.4's views only. ``make lib-spef-check`` holds each view's input
+capacitances to the extracted parasitics.
 
 Power and IR drop
 -----------------
@@ -312,21 +330,19 @@ that respect, and every internal path through an SRAM is an estimate under a
 are estimates as well.
 
 Each view names its generator in its header. The LEF and both Liberty files
-under ``views/`` are those of release 1.2's base, and those under
-``views/eco1/`` are release 1.2 with ECO 1, both taken from full run 12's
-build. Sign-off's ``rebuilt`` check holds each configuration's views equal to
-a fresh build. The LEF is the same as release 1.0's, since the spares change
-no pin, outline or obstruction, but every cell was placed again and the tree
-rebuilt, so the ``clk`` arcs, the port arcs and the port capacitances of the
-Liberty views changed.
+under ``views/`` are release 1.4's base, those under ``views/eco1/`` ECO 1 on
+that base, and those under ``views/eco2/`` ECO 2 on ECO 1, all from full run
+14's build, a clean build of the release 1.3 databases. Release 1.4 changes
+only the SS Liberty views, which now carry the extracted parasitics; the FF
+views and the LEFs are byte-equal to release 1.3's. Sign-off's ``rebuilt``
+check holds each configuration's views equal to a fresh build, and ``make
+lib-spef-check`` holds their input capacitances to the extracted SPEF at each
+corner, within 0.01 fF or 0.5%.
 
-Those under ``views/eco2/`` are ECO 2's, release 1.2 with the flags of a cut
-frame kept, made in metal and via layers only on ECO 1's final database. Its
-LEF and SS view equal ECO 1's, and its FF view differs from ECO 1's by at
-most 0.23 ps in 60 values (the ``llr_ready`` arcs the most), from the 19
-rerouted nets, in trial eco2_01's build. Full run 13, release 1.3's run from a
-clean checkout, built the views of all three configurations again, equal to
-those committed.
+ECO 1's LEF equals the base's, since the ECO changes no pin, outline or
+obstruction. ECO 2's LEF equals ECO 1's, and its views differ from ECO 1's by
+at most 0.55 ps in 56 values at SS and 0.23 ps in 60 values at FF (the
+``llr_ready`` arcs the most), from the 19 rerouted nets.
 
 Release 1.0 is commit 1dcc4e9 and release 1.1 commit f6be83c, each with its
 own views, and both still build from their commits. Release 1.2 has release

@@ -209,8 +209,8 @@ def main():
     parser.add_argument('--spef', required=True)
     parser.add_argument('--loads', required=True)
     parser.add_argument('--libs', required=True, nargs='+')
-    parser.add_argument('--abs-tolerance', type=float, default=0.1, help='fF')
-    parser.add_argument('--rel-tolerance', type=float, default=0.02, help='share of the expected load')
+    parser.add_argument('--abs-tolerance', type=float, default=0.01, help='fF')
+    parser.add_argument('--rel-tolerance', type=float, default=0.005, help='share of the expected load')
     parser.add_argument('--report')
     args = parser.parse_args()
     try:

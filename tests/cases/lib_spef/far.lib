@@ -1,4 +1,4 @@
-/* Hand-written timing model for the Liberty-against-SPEF check's cases (a_in 3% off, fails) */
+/* Hand-written timing model for the Liberty-against-SPEF check's cases (a_in 3% off, fails at the 0.5% tolerance) */
 library (case_block) {
   capacitive_load_unit (1,fF);
   cell (case_block) {

@@ -1,10 +1,10 @@
-/* Hand-written timing model for the Liberty-against-SPEF check's cases (a_in 2% off, passes at the 2% tolerance) */
+/* Hand-written timing model for the Liberty-against-SPEF check's cases (a_in 0.45% off, passes at the 0.5% tolerance) */
 library (case_block) {
   capacitive_load_unit (1,fF);
   cell (case_block) {
     pin("a_in") {
       direction : input;
-      capacitance : 11.2100;
+      capacitance : 11.0500;
     }
     bus("b_in") {
       direction : input;

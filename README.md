@@ -345,7 +345,7 @@ that commit with the same build:
 | `signoff/` | sign-off configurations of the base, ECO 1 and ECO 2, locked limits and open items |
 | `eco/eco1/` | ECO 1: RTL and bench patches, design file, script, stage table and make targets |
 | `eco/eco2/` | ECO 2: RTL and model patches, design file, metal-only script with its patch table, used-spare list, stage table and make targets |
-| `views/` | release 1.2's LEF and Liberty views of the base; with ECO 1 under `views/eco1/`, with ECO 2 under `views/eco2/` (releases 1.0 and 1.1 keep theirs in their commits) |
+| `views/` | release 1.4's LEF and Liberty views of the base; with ECO 1 under `views/eco1/`, with ECO 2 under `views/eco2/` (releases 1.0 to 1.3 keep theirs in their commits; their SS Liberty views lack wire parasitics) |
 | `runs/` | the runs table, run records and layout pictures |
 | `doc/` | specification, interface, design review and integration notes |
 
@@ -369,8 +369,9 @@ It runs the model's self-test, the lane unit test, sign-off's design, bench,
 coverage and mutant checks on the RTL, on the RTL with ECO 1's patches
 applied and on the RTL with ECO 2's, ECO 2's model test and its bench on
 release 1.2's RTL, the flow through global placement with its checks, the spare check on the
-placed database, `signoff run --early` on the placed database, and the
-floorplan check.
+placed database, the Vt share of the placed database with the Vt check's
+failing cases, the Liberty check's cases on hand-written inputs, `signoff
+run --early` on the placed database, and the floorplan check.
 
 Other targets:
 
@@ -389,7 +390,7 @@ Other targets:
 | `make resume-plan` | which stages the next run keeps and which it reruns |
 | `make image-final` | the routed layout picture from the final GDS |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make check-floorplan`, `make keepout-gds`, `make lef-check`, `make xcheck`, `make scan-check`, `make stage-report`, `make clone-record`, `make clock-report`, `make shift-check`, `make spare-check` | the block's own checks |
+| `make check-floorplan`, `make keepout-gds`, `make lef-check`, `make xcheck`, `make scan-check`, `make stage-report`, `make clone-record`, `make clock-report`, `make shift-check`, `make spare-check`, `make vt-check`, `make lib-spef-check` | the block's own checks |
 | `make image-place` | the placed layout picture, spare groups in black |
 
 Each flow stage is stamped with the hashes of the committed files that it
