@@ -378,3 +378,58 @@ Release 1.3: metal-only ECO 2
        ``frozen`` passed with the base layers kept, ``goals`` with 0 cells
        added, removed, resized and moved, and the route ended with no
        antenna violation.
+
+Release 1.4: hand-off views and the Vt share
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The SS Liberty views held no wire parasitics. The views' script
+       extracted in the SS session and wrote the SPEF, but read it back only
+       in the FF session, and extraction alone leaves the timer without wire
+       parasitics. Every SS input pin read its bare pin load (``llr_valid``
+       0.52 fF against 16.40 fF in the FF view), and the SS clock tree path,
+       output arcs and input constraints left the wire delay out. Sign-off's
+       ``rebuilt`` compares a view with a fresh build by the same script, so
+       it passed.
+     - high
+     - ``flow/views.tcl`` reads the SPEF back in the session that writes
+       it. ``make lib-spef-check``, in ``make signoff`` for all three
+       configurations, compares each committed view's input capacitances
+       with the SPEF's wire capacitance plus the load pins' capacitance at
+       the view's corner, within 0.01 fF or 0.5%.
+     - Full run 14 (runs/full_14.rst): ``make lib-spef-check`` on run 14's
+       databases failed release 1.3's SS views in all three configurations
+       (87 of 87 inputs) and passed their FF views; run 14's views pass at
+       both corners, within 0.0001 fF. The check's cases on hand-written
+       inputs (``tests/lib_spef_cases.sh``, in CI) fail a view with bare pin
+       loads, a missing port and unreadable inputs. The release run's
+       ``make signoff`` passed it on all three configurations.
+   * - V2
+     - The clock report extracted a routed database without reading the SPEF
+       back, the same cause as V1.
+     - medium
+     - ``scripts/clock_report.tcl`` writes the extracted SPEF and reads it
+       back.
+     - On run 14's base database, the old script gave a mean insertion at
+       the registers of 304.0 ps at SS and 178.5 ps at FF, the mended one
+       410.0 ps and 237.4 ps (runs/full_14_checks.txt).
+   * - V3
+     - The SLVT share (at most 35% of the cells) was last measured after run
+       03, and the flow lets the repairs use SLVT without bound.
+     - medium
+     - ``make vt-check`` counts the cells of each final database by Vt and
+       fails above the bar; ``make signoff`` runs it on all three
+       configurations, and CI on the placed database with its failing cases
+       (``tests/vt_cases.sh``).
+     - Full run 14: 26.29% SLVT on the base, 26.26% on ECO 1 and ECO 2.
+       The check failed at a bar of 34.5% on synthesis 01's database
+       (34.62%), and fails in CI at 1% on the placed database.

@@ -43,3 +43,4 @@ place_12,global route,0.0306,0.000,0.0082,0,,8703,"spare trial on run 10's synth
 full_12,make signoff,0.0088,0.000,0.0040,,0,8619,"release 1.2: one make signoff from a clean checkout of bd6549c into an empty build folder, 256 min: base with 56 spare groups (728 cells) SIGNOFF FAIL only in rebuilt (release 1.0 views), ECO stage repaired setup -5.8 ps to +8.8 ps; ECO 1 SIGNOFF FAIL only in rebuilt (release 1.1 views), 70 cells added, 139 nets rerouted, route 43 min; all own checks pass, spare-check included; its views committed in 9d4e923 and abd8e29, whose sign-off on this build passed"
 eco2_01,make signoff,0.0088,0.000,0.0040,,0,8625,"ECO 2 trial on run 12's build: 8 spare gates of groups g51 and g46 reconnected, 0 cells added, removed, resized or moved, 19 nets rerouted, whole-die route 41 and 42.5 min (byte-identical databases), changed pins at least +439.3 ps setup SS and +36.9 ps hold FF; make signoff kept the base and ECO 1 stages: base PASS (28), ECO 1 PASS (30, run again after its sign-off was stopped for memory), ECO 2 FAIL only in rebuilt (views not yet committed); all own checks pass on the three databases"
 full_13,make signoff,0.0088,0.000,0.0040,,0,8625,"release 1.3: one make signoff from a clean checkout of fe2964f into an empty build folder, 259.7 min: base SIGNOFF PASS (28), ECO 1 SIGNOFF PASS (29), ECO 2 SIGNOFF PASS (29; 0 cells added, removed, resized or moved, 19 nets rerouted, route 42 min), rebuilt 3 of 3 in each; all own checks pass on the three databases; --release PASS on all three (29, 30, 30)"
+full_14,make signoff,0.0088,0.000,0.0040,,0,8625,"release 1.4: same databases built again, SS views with the extracted parasitics; part 1 make signoff of cf3a30c into an empty build folder (base FAIL only in rebuilt on release 1.3's SS view, stopped after ECO 2's final database and views), part 2 make signoff of 051c556 on that build, 36.7 min: base SIGNOFF PASS (28), ECO 1 (29), ECO 2 (29), rebuilt 3 of 3 each; all own checks pass; SLVT 26.29% / 26.26% / 26.26%; lib-spef-check fails release 1.3's SS views 87 of 87 and passes the new ones"

@@ -30,6 +30,13 @@ base, ECO 1 and ECO 2, every own check passed on the three databases, and
 1.2's views again from a commit that holds them, which closes release 1.2's
 open item.
 
+**Release 1.4 is signed off**, by full run 14: the same three configurations
+with SS Liberty views that now carry the extracted parasitics (those of
+releases 1.0 to 1.3 had none), and own checks of the views' input loads
+against the SPEF and of the SLVT share (26.3%, bar 35%). One `make signoff`
+of the release commit 051c556 on run 14's clean build gave SIGNOFF PASS for
+all three configurations, and every own check passed (see Release 1.4).
+
 ![routed layout, full run 12 with ECO 1](runs/full_12_eco1_route.png)
 
 Routed layout of release 1.2 (full run 12, ECO 1 on the base with spare
@@ -53,30 +60,30 @@ power and IR drop on their locked powers, so those figures are estimates.
 "function" is `make function` (sign-off's design, bench, coverage and mutant
 checks on the RTL), and "eco1-function" the same on the patched RTL.
 
-| target | required | release 1.0 | run | release 1.1 | run | release 1.2 | run | release 1.3 (ECO 2, trial) | run |
-|---|---|---|---|---|---|---|---|---|---|
-| clock at SS, setup | 889 ps, slack >= 0 | +12.5 ps after route (sign-off, both modes) | full_09 | +12.5 ps (sign-off, both modes); output ports +25.7 ps, was +173.4 | full_11 | +8.8 ps (sign-off, func; shift +2,184.5 ps), 3.7 ps less than 1.0 (runs/full_12.rst); with ECO 1 +8.8 ps, output ports +54.5 ps | full_12 | +8.8 ps (sign-off, func; shift +2,053.1 ps); changed pins at least +439.3 ps (were +488.8 ps) | eco2_01 |
-| hold at FF | slack >= 0 | +4.8 ps (sign-off, both modes) | full_09 | +4.8 ps (sign-off, both modes); output ports +48.9 ps | full_11 | +4.0 ps (sign-off, both modes); with ECO 1 +4.0 ps, output ports +49.8 ps | full_12 | +4.0 ps (sign-off, both modes); changed pins at least +36.9 ps (were +16.4 ps) | eco2_01 |
-| half-iteration | <= 584 cycles | 564 | function | same | eco1-function | same | full_12 (bench in sign-off) | same | eco2-function |
-| SISO latency | <= 56 cycles | 53 | function | same | eco1-function | same | full_12 (bench in sign-off) | same | eco2-function |
-| four-iteration frame | <= 4,672 cycles | 4,512 | function, workload run | same | eco1-function | same | full_12 (bench in sign-off) | same | eco2-function |
-| coded throughput | >= 1.97 Gb/s | 2.04 Gb/s (8,192 / (4,512 x 0.889 ns)) | function, workload run | same | eco1-function | same | full_12 (bench in sign-off) | same | eco2-function |
-| size | about 48,000 cells, ceiling 96,000 | 57,552 at synthesis, 60,755 placed after route | full_09 | 57,706 at synthesis, 60,825 placed (70 added) | full_11 | 57,552 at synthesis, 61,449 placed after route (728 spares among them); with ECO 1 61,519 (70 added) | full_12 | 57,555 at synthesis of the patched RTL; 0 cells added, removed, resized or moved, 8 spares connected | eco2_01 |
-| SLVT share | <= 35% of cells | 27.0% after route | full_03 | same, 70 LVT cells added | full_11 | not measured again | - | not measured again | - |
-| outline | 1.25:1 at 54%, die at most 25,570 um2 | 178.632 x 143.100 um (25,562 um2), 53.96% at the start, 58.8% after route | full_09 | same outline, 58.8% after the ECO | full_11 | same outline, 59.1% after route | full_12 | same (`frozen` keeps outline and base layers) | eco2_01 |
-| keep-out | no cells, no M1 to M4 in 30 x 30 um NE | none in the final database and the GDS; the LEF leaves it open on M1 to M4 | full_09 | same: none in the database, the GDS or the LEF | full_11 | same: none in the database, the GDS or the LEF, no spare in it | full_12 | same: none in the database, the GDS or the LEF | eco2_01 |
-| scan | 16 balanced chains | 16 chains of 548 and 547, all shifting | full_09 | same chains, all shifting | full_11 | same 16 chains of 548 and 547, all shifting; 112 spare flops off the chains | full_12 | same 16 chains, all shifting | eco2_01 |
-| clock gates on the lane pipelines | present | 158 ICGs | full_09 | same | full_11 | same | full_12 | same | eco2_01 |
-| job report 1: SISO stages after route | 70 to 100% of the period at SS | 82.8 to 87.7% in all eight stages, the solve stage of lane 0 at 87.7% | full_09 | 82.8 to 87.7%, same | full_11 | all eight within 70 to 100% | full_12 | all eight within 70 to 100% | eco2_01 |
-| job report 2: high-fanout cloning | a scripted step on placed timing, slack before and after | 64 registers cloned into 140 copies on global placement, slack recorded before, after and after repair | full_09 | same record | full_11 | same 64 registers, 140 copies | full_12 | same record | eco2_01 |
-| coverage | 90% lines and branches | 100% lines, 98.0% branches | function | 100% lines, 98.0% branches | eco1-function | same (eco1-function) | full_12 (bench in sign-off) | 100% lines, 98.0% branches | eco2-function |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function | 27 of 30, 19 of 20 | eco1-function | same (eco1-function) | full_12 (bench in sign-off) | 27 of 30, 19 of 20 | eco2-function |
-| clock tree | 60 ps clock slew at TT, port registers within 44.5 ps of their mean | 26.8 ps; port skew 29.6 ps at SS, none over | full_09 | 26.8 ps; port skew 31.2 ps at SS, none over | full_11 | 34.7 ps; port skew 34.8 ps at SS, none over | full_12 | 34.7 ps; port skew 35.5 ps at SS (ECO 1 on the same build 35.5 ps), none over | eco2_01 |
-| slew, capacitance, fanout | within the limits | met, every port buffered | full_09 | met, every port net with its single buffer | full_11 | met | full_12 | met | eco2_01 |
-| static IR drop | <= 3% per rail | VDD 1.60%, VSS 2.71% | full_09 | 2.71% on the worst rail | full_11 | 2.70% on the worst rail | full_12 | 2.70% on the worst rail | eco2_01 |
-| routing, DRC, antennas, LVS | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_09 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_11 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; the same with ECO 1 | full_12 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; 19 nets rerouted (bound 25) | eco2_01 |
-| spare cells (release 1.2) | groups within 25 um of every cell, inputs tied, dont_touch, off the chains | - | - | - | - | 56 groups, 728 cells, 99.6 um2; largest distance 20.95 um; `make spare-check` passes on both final databases and GDS | full_12 | 8 of 728 used (g51, g46), every other spare tied; `make spare-check` with the used list passes | eco2_01 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 | one clean `make signoff`: SIGNOFF PASS for the base (28), ECO 1 (29) and ECO 2 (29, `frozen`, `equiv` and `goals` among them), with the figures recorded; `--release` PASS on all three (29, 30, 30) | full_13 |
+| target | required | release 1.0 | run | release 1.1 | run | release 1.2 | run | release 1.3 (ECO 2, trial) | run | release 1.4 (base, ECO 1, ECO 2) | run |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| clock at SS, setup | 889 ps, slack >= 0 | +12.5 ps after route (sign-off, both modes) | full_09 | +12.5 ps (sign-off, both modes); output ports +25.7 ps, was +173.4 | full_11 | +8.8 ps (sign-off, func; shift +2,184.5 ps), 3.7 ps less than 1.0 (runs/full_12.rst); with ECO 1 +8.8 ps, output ports +54.5 ps | full_12 | +8.8 ps (sign-off, func; shift +2,053.1 ps); changed pins at least +439.3 ps (were +488.8 ps) | eco2_01 | +8.8 ps in all three (sign-off, func; shift +2,184.5 ps on the base, +2,053.1 ps with the ECOs) | full_14 |
+| hold at FF | slack >= 0 | +4.8 ps (sign-off, both modes) | full_09 | +4.8 ps (sign-off, both modes); output ports +48.9 ps | full_11 | +4.0 ps (sign-off, both modes); with ECO 1 +4.0 ps, output ports +49.8 ps | full_12 | +4.0 ps (sign-off, both modes); changed pins at least +36.9 ps (were +16.4 ps) | eco2_01 | +4.0 ps in all three (sign-off, both modes) | full_14 |
+| half-iteration | <= 584 cycles | 564 | function | same | eco1-function | same | full_12 (bench in sign-off) | same | eco2-function | same (no RTL change) | -  |
+| SISO latency | <= 56 cycles | 53 | function | same | eco1-function | same | full_12 (bench in sign-off) | same | eco2-function | same (no RTL change) | - |
+| four-iteration frame | <= 4,672 cycles | 4,512 | function, workload run | same | eco1-function | same | full_12 (bench in sign-off) | same | eco2-function | same (no RTL change) | - |
+| coded throughput | >= 1.97 Gb/s | 2.04 Gb/s (8,192 / (4,512 x 0.889 ns)) | function, workload run | same | eco1-function | same | full_12 (bench in sign-off) | same | eco2-function | same (no RTL change) | - |
+| size | about 48,000 cells, ceiling 96,000 | 57,552 at synthesis, 60,755 placed after route | full_09 | 57,706 at synthesis, 60,825 placed (70 added) | full_11 | 57,552 at synthesis, 61,449 placed after route (728 spares among them); with ECO 1 61,519 (70 added) | full_12 | 57,555 at synthesis of the patched RTL; 0 cells added, removed, resized or moved, 8 spares connected | eco2_01 | 61,449, 61,519 and 61,519 cells in the final databases (`make vt-check`; taps, fill and decap apart) | full_14 |
+| SLVT share | <= 35% of cells | not measured on run 09's database (27.0% after run 03's route) | full_03 | not measured (70 LVT cells added) | - | not measured | - | not measured | - | 26.29%, 26.26% and 26.26% (`make vt-check` on each final database) | full_14 |
+| outline | 1.25:1 at 54%, die at most 25,570 um2 | 178.632 x 143.100 um (25,562 um2), 53.96% at the start, 58.8% after route | full_09 | same outline, 58.8% after the ECO | full_11 | same outline, 59.1% after route | full_12 | same (`frozen` keeps outline and base layers) | eco2_01 | same | full_14 |
+| keep-out | no cells, no M1 to M4 in 30 x 30 um NE | none in the final database and the GDS; the LEF leaves it open on M1 to M4 | full_09 | same: none in the database, the GDS or the LEF | full_11 | same: none in the database, the GDS or the LEF, no spare in it | full_12 | same: none in the database, the GDS or the LEF | eco2_01 | same (own checks on the three databases) | full_14 |
+| scan | 16 balanced chains | 16 chains of 548 and 547, all shifting | full_09 | same chains, all shifting | full_11 | same 16 chains of 548 and 547, all shifting; 112 spare flops off the chains | full_12 | same 16 chains, all shifting | eco2_01 | same 16 chains, all shifting | full_14 |
+| clock gates on the lane pipelines | present | 158 ICGs | full_09 | same | full_11 | same | full_12 | same | eco2_01 | same | full_14 |
+| job report 1: SISO stages after route | 70 to 100% of the period at SS | 82.8 to 87.7% in all eight stages, the solve stage of lane 0 at 87.7% | full_09 | 82.8 to 87.7%, same | full_11 | all eight within 70 to 100% | full_12 | all eight within 70 to 100% | eco2_01 | all eight within 70 to 100% | full_14 |
+| job report 2: high-fanout cloning | a scripted step on placed timing, slack before and after | 64 registers cloned into 140 copies on global placement, slack recorded before, after and after repair | full_09 | same record | full_11 | same 64 registers, 140 copies | full_12 | same record | eco2_01 | same record | full_14 |
+| coverage | 90% lines and branches | 100% lines, 98.0% branches | function | 100% lines, 98.0% branches | eco1-function | same (eco1-function) | full_12 (bench in sign-off) | 100% lines, 98.0% branches | eco2-function | same (no RTL change) | - |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function | 27 of 30, 19 of 20 | eco1-function | same (eco1-function) | full_12 (bench in sign-off) | 27 of 30, 19 of 20 | eco2-function | same (no RTL change) | - |
+| clock tree | 60 ps clock slew at TT, port registers within 44.5 ps of their mean | 26.8 ps; port skew 29.6 ps at SS, none over | full_09 | 26.8 ps; port skew 31.2 ps at SS, none over | full_11 | 34.7 ps; port skew 34.8 ps at SS, none over | full_12 | 34.7 ps; port skew 35.5 ps at SS (ECO 1 on the same build 35.5 ps), none over | eco2_01 | 34.7 ps; port skew 35.5 ps at SS in all three, none over | full_14 |
+| slew, capacitance, fanout | within the limits | met, every port buffered | full_09 | met, every port net with its single buffer | full_11 | met | full_12 | met | eco2_01 | met | full_14 |
+| static IR drop | <= 3% per rail | VDD 1.60%, VSS 2.71% | full_09 | 2.71% on the worst rail | full_11 | 2.70% on the worst rail | full_12 | 2.70% on the worst rail | eco2_01 | 2.70% on the worst rail | full_14 |
+| routing, DRC, antennas, LVS | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_09 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_11 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; the same with ECO 1 | full_12 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; 19 nets rerouted (bound 25) | eco2_01 | 0 judged DRC markers and the routing check passed in all three; 139 nets rerouted by ECO 1 (bound 1,500) and 19 by ECO 2 (bound 25) | full_14 |
+| spare cells (release 1.2) | groups within 25 um of every cell, inputs tied, dont_touch, off the chains | - | - | - | - | 56 groups, 728 cells, 99.6 um2; largest distance 20.95 um; `make spare-check` passes on both final databases and GDS | full_12 | 8 of 728 used (g51, g46), every other spare tied; `make spare-check` with the used list passes | eco2_01 | same; `make spare-check` passes on the three databases | full_14 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 | one clean `make signoff`: SIGNOFF PASS for the base (28), ECO 1 (29) and ECO 2 (29, `frozen`, `equiv` and `goals` among them), with the figures recorded; `--release` PASS on all three (29, 30, 30) | full_13 | one `make signoff` of 051c556 on run 14's build: SIGNOFF PASS for the base (28), ECO 1 (29) and ECO 2 (29), `rebuilt` 3 of 3 in each with the new SS views; every own check passed, `vt-check` and `lib-spef-check` included | full_14 |
 
 ## What is closed and what is open
 
@@ -124,8 +131,18 @@ clean `make signoff` of the release commit with SIGNOFF PASS for all three
 configurations, which also built the views of release 1.2 that the commit
 holds (release 1.2's open item).
 
+Closed for release 1.4, by full run 14: SS Liberty views with the extracted
+parasitics in all three configurations (those of releases 1.0 to 1.3 had
+none), the clock report with its SPEF read back, `make lib-spef-check` and
+`make vt-check` in `make signoff` for all three configurations with their
+failing cases in CI, the SLVT share measured on each final database, and the
+integration notes' clock insertion and output arcs from the new views;
+review cases V1 to V3.
+
 Open:
 
+- The flow has no bound of its own on SLVT; `make vt-check` holds the bar on
+  the final databases (26.3%, 8.7 points under it).
 - Release 1.2's base has 3.7 ps less setup slack at SS than release 1.0
   (+8.8 ps against +12.5 ps). The cells of the worst path stand where they
   stood, and one net of it lost a long-wire buffer in the repair
@@ -330,6 +347,57 @@ that commit with the same build:
     SIGNOFF PASS gldpc_engine_eco2: 30 passed; not applicable: lock, antenna, levels, faults
 
 `signoff lock` in the project gave LOCK PASS with ECO 2's locked limits.
+
+## Release 1.4
+
+Release 1.4 is commit 051c556: release 1.3's three configurations, the same
+databases built again, with mended hand-off views and two more own checks. No
+RTL, constraint or flow stage changed.
+
+- The SS Liberty views of releases 1.0 to 1.3 held no wire parasitics. The
+  views' script extracted in the SS session and wrote the SPEF, but read it
+  back only in the FF session, and extraction alone leaves the timer without
+  wire parasitics. So each SS input pin gave its bare pin load (`llr_valid`
+  0.52 fF against 16.33 fF), and the SS clock tree path and output arcs left
+  the block's wire delay out (76 to 194 ps in the output arcs, about 75 ps in
+  the clock tree path). `flow/views.tcl` now reads the SPEF back in the
+  session that writes it, and the SS views of all three configurations
+  changed; the FF views and the LEFs are byte-equal to release 1.3's. The
+  clock report (`scripts/clock_report.tcl`) had the same fault on routed
+  databases (SS mean insertion 304.0 ps against 410.0 ps) and reads its SPEF
+  back too. The integration notes give the new clock insertion and output
+  arcs.
+- `make lib-spef-check` compares each committed Liberty view's input
+  capacitances with the SPEF's wire capacitance plus the load pins' at the
+  view's corner, within 0.01 fF or 0.5%. On run 14's databases it failed
+  release 1.3's SS views in all three configurations (87 of 87 inputs) and
+  passed their FF views and run 14's views; it fails on hand-written bad
+  inputs in CI (`tests/lib_spef_cases.sh`).
+- `make vt-check` counts the cells of a database by Vt and fails above 35%
+  SLVT (a cell is every standard-cell instance but well taps, fill, decap and
+  end caps; the unused spares count). The final databases hold 26.29% (base),
+  26.26% (ECO 1) and 26.26% (ECO 2) SLVT. Its failing cases run in CI on the
+  placed database (27.72% SLVT there). The flow still lets repairs use SLVT
+  without a bound of its own; the check holds the bar.
+
+Full run 14 (runs/full_14.rst) ran in two parts, each a `make signoff
+NUM_CORES=8` from a clean checkout. The first, of cf3a30c (the mended script,
+before the new checks), built all three configurations into an empty build
+folder; its base sign-off failed only `rebuilt`, on release 1.3's SS view,
+and it was stopped after ECO 2's final database. The second, of the release
+commit on that build, kept every stage of all three configurations by its
+stamp and wrote the views, the sign-offs and the own checks:
+
+    SIGNOFF PASS gldpc_engine: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS gldpc_engine_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF PASS gldpc_engine_eco2: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+It ran from 16:39 to 17:16 UTC (36.7 min, exit status 0). `rebuilt` passed 3
+of 3 in each, so the committed views, the new SS views among them, were built
+again; the recorded figures left `runs/signoff.csv` unchanged. Every own check
+passed on the three databases, `vt-check` and `lib-spef-check` included.
+Setup and hold stand as in release 1.3 (+8.8 ps at SS, +4.0 ps at FF); the
+SS views are estimates in the SRAMs' clock load, as before.
 
 ## Layout of the repository
 
