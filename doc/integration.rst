@@ -91,7 +91,7 @@ Outputs while not valid
 From release 1.1 on, ``dec_data``, ``dec_sof`` and ``dec_eof`` are 0 whenever
 ``dec_valid`` is 0, and ``stat_word`` is 0 whenever ``stat_valid`` is 0, so you
 can merge the outputs of a carrier's two engines with an OR gate as long as
-their valids never rise in the same cycle. Each port bit is its register ANDed
+their valids are never 1 in the same cycle. Each port bit is its register ANDed
 with the valid as it leaves the reset gating, ahead of the port buffer.
 
 The valids fall as soon as ``rst_n`` falls, without a clock edge, and the gated

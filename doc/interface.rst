@@ -104,9 +104,9 @@ A frame is 512 data beats, the first with ``llr_sof = 1`` and the rest with
 and do not count among them.
 
 The engine holds two frames: the one being decoded and the one being loaded.
-``llr_ready`` is 0 from the cycle after a frame's last beat until that frame
-starts decoding, when the previous frame is still being decoded. It is
-otherwise 1, except in reset.
+``llr_ready`` is 0 from the cycle after a frame's last beat, when the previous
+frame is still being decoded. ``llr_ready`` rises in the cycle after that frame
+starts decoding. It is otherwise 1, except in reset.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -130,7 +130,7 @@ status of the frame that cuts it, ORed with that frame's own flags. When the
 cutting frame is cut short in turn, it passes them on with its own, so a chain
 of cut frames carries them all into the frame that is finally decoded. Which
 frames are decoded, their decisions, the framing flag, which the cut sets
-anyway, and the status of frames that were not cut stay as in release 1.2, and
+anyway, and the status of frames that cut none short stay as in release 1.2, and
 so do the port timing and the shadow set. A frame that reset drops is not cut
 short, and its flags appear in no status.
 
@@ -218,11 +218,13 @@ The output has no back-pressure. A decoded frame is 256 beats, each marked by
 ``dec_valid = 1``, beat ``k`` carrying the decisions of frame bits ``32k`` to
 ``32k + 31``, bit ``32k + m`` in ``dec_data[m]`` (1 for a decoded 1). The
 first beat has ``dec_sof = 1`` and the last ``dec_eof = 1``. Beats of one frame
-come in order, at most one a cycle. Frames leave in the order in which they
-were loaded.
+come in order. Frames leave in the order in which they were loaded. The first
+beat comes 2N·564 + 6 cycles after the cycle in which the frame starts
+decoding, then one beat every second cycle, the last 510 cycles after the
+first.
 
-After the last beat, and before the next frame's first beat, ``stat_valid`` is
-1 for one cycle with the frame's status word.
+In the cycle after the last beat, ``stat_valid`` is 1 for one cycle with the
+frame's status word.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +256,7 @@ From release 1.1 on, ``dec_data``, ``dec_sof`` and ``dec_eof`` are 0 in every
 cycle in which ``dec_valid`` is 0, and ``stat_word`` is 0 in every cycle in
 which ``stat_valid`` is 0. This holds between beats and between frames, in
 reset and in test mode, so you can merge the outputs of two engines with an OR
-as long as their valids never rise in the same cycle. Each port bit is the
+as long as their valids are never 1 in the same cycle. Each port bit is the
 registered value ANDed with its own valid port, so a gated port changes only
 together with its valid or at the clock edge that updates its register while
 the valid is 1. In release 1.0 these ports are undefined while their valid is
@@ -278,8 +280,7 @@ set to its default (4 iterations, ``α_h = 8``, ``β_h = 128``), clears the
 collected flags and restarts the frame number at 0. The contents of the
 memories are not cleared, and no later output depends on them. A beat offered
 in the first cycle after reset ends is held by the source and transferred once
-``llr_ready`` rises, which is in the third cycle after ``rst_n`` rises at the
-latest.
+``llr_ready`` rises, which is in the first cycle after reset ends.
 
 Test
 ----
@@ -289,4 +290,5 @@ the logic directly, and every clock gate is open. With ``scan_en = 1`` as well,
 each of the 16 chains shifts one bit a cycle from ``scan_in`` to ``scan_out``.
 Scan shift runs at up to 200 MHz. The engine does not decode while
 ``test_mode`` is 1, because every clock gate is open. Chains invert, because the scan flop has only
-an inverting output.
+an inverting output. To return to functional use, set ``test_mode`` and
+``scan_en`` to 0 and reset the engine.

@@ -318,7 +318,7 @@ Frames and the output framer
 
 The two channel memories swap roles at a frame boundary. A loaded frame starts
 decoding when it is complete and the previous frame has written its last
-half-iteration. A half-iteration starts in the cycle after the previous one's
+half-iteration. A frame is complete in the second cycle after its last beat. A half-iteration starts in the cycle after the previous one's
 last write. The output framer starts when a frame's last half-iteration has
 written its last word. It reads ``u_ext_b``, two reads a beat, and emits 256
 beats in frame order followed by the status word. This happens during the next
@@ -344,15 +344,14 @@ beat overwrites them.
 
 From release 1.3 on, a first beat that cuts a frame short also takes the cut
 frame's configuration and iteration flags, so that the interface's rule for
-cut frames holds. Only a cut gives a first beat the framing flag, and the
-loading slot changes only after a frame's last beat, so the cut frame's flags
-stand in the slot that the cutting frame loads. The parser therefore loads
+cut frames holds. The loading slot changes only after a frame's last beat,
+so the cut frame's flags stand in the slot that the cutting frame loads. The parser therefore loads
 the configuration and iteration flags of the slot with the collected flags,
-the beat's flags and, where the beat has the framing flag, the slot's old
+the beat's flags and, where the beat cuts a frame short, the slot's old
 flags. A chain of cuts carries every flag on in the same slot. A slot's flags
 are loaded only after the earlier frame in that slot has been decoded and its
 flags taken for its status, and reset leaves no frame partly loaded, so the
-first beat after reset has no framing flag and takes no old flags.
+first beat after reset cuts no frame short and takes no old flags.
 
 SISO lane
 ---------
