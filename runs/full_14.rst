@@ -238,3 +238,21 @@ check, Vt share, Liberty against SPEF).
 
 The SS views rest on the SRAMs' typical views for the clock tree's load, so
 their ``clk`` arcs are estimates in that respect, as in every release.
+
+Release bars
+------------
+
+``signoff run --release`` on each configuration, on the same build, each in
+its own output folder, after the release run:
+
+.. code-block:: text
+
+   signoff run signoff/gldpc_engine.toml --release
+   SIGNOFF PASS gldpc_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   signoff run signoff/gldpc_engine_eco1.toml --release
+   SIGNOFF PASS gldpc_engine_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   signoff run signoff/gldpc_engine_eco2.toml --release
+   SIGNOFF PASS gldpc_engine_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+
+``lock`` has nothing to compare in a clone outside the project's folder;
+``signoff lock`` in the project gives LOCK PASS.

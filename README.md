@@ -83,7 +83,7 @@ checks on the RTL), and "eco1-function" the same on the patched RTL.
 | static IR drop | <= 3% per rail | VDD 1.60%, VSS 2.71% | full_09 | 2.71% on the worst rail | full_11 | 2.70% on the worst rail | full_12 | 2.70% on the worst rail | eco2_01 | 2.70% on the worst rail | full_14 |
 | routing, DRC, antennas, LVS | clean | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_09 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens | full_11 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; the same with ECO 1 | full_12 | 0 router violations, 0 judged DRC markers, 0 antenna violations, no opens; 19 nets rerouted (bound 25) | eco2_01 | 0 judged DRC markers and the routing check passed in all three; 139 nets rerouted by ECO 1 (bound 1,500) and 19 by ECO 2 (bound 25) | full_14 |
 | spare cells (release 1.2) | groups within 25 um of every cell, inputs tied, dont_touch, off the chains | - | - | - | - | 56 groups, 728 cells, 99.6 um2; largest distance 20.95 um; `make spare-check` passes on both final databases and GDS | full_12 | 8 of 728 used (g51, g46), every other spare tied; `make spare-check` with the used list passes | eco2_01 | same; `make spare-check` passes on the three databases | full_14 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 | one clean `make signoff`: SIGNOFF PASS for the base (28), ECO 1 (29) and ECO 2 (29, `frozen`, `equiv` and `goals` among them), with the figures recorded; `--release` PASS on all three (29, 30, 30) | full_13 | one `make signoff` of 051c556 on run 14's build: SIGNOFF PASS for the base (28), ECO 1 (29) and ECO 2 (29), `rebuilt` 3 of 3 in each with the new SS views; every own check passed, `vt-check` and `lib-spef-check` included | full_14 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | full_09 | SIGNOFF PASS, 30 checks passed (`frozen` and `goals` among them), none pending; `--release` PASS | full_11, sign-off of f6be83c | base: SIGNOFF PASS, 29 passed, `--release` PASS; with ECO 1: SIGNOFF PASS, 30 passed (`frozen` and `goals` among them), `--release` PASS, from full run 12's build (its own run failed only `rebuilt`, on the old views) | full_12, sign-off of 9d4e923 and abd8e29 | one clean `make signoff`: SIGNOFF PASS for the base (28), ECO 1 (29) and ECO 2 (29, `frozen`, `equiv` and `goals` among them), with the figures recorded; `--release` PASS on all three (29, 30, 30) | full_13 | one `make signoff` of 051c556 on run 14's build: SIGNOFF PASS for the base (28), ECO 1 (29) and ECO 2 (29), `rebuilt` 3 of 3 in each with the new SS views; every own check passed, `vt-check` and `lib-spef-check` included; `--release` PASS on all three (29, 30, 30) | full_14 |
 
 ## What is closed and what is open
 
@@ -398,6 +398,16 @@ again; the recorded figures left `runs/signoff.csv` unchanged. Every own check
 passed on the three databases, `vt-check` and `lib-spef-check` included.
 Setup and hold stand as in release 1.3 (+8.8 ps at SS, +4.0 ps at FF); the
 SS views are estimates in the SRAMs' clock load, as before.
+
+`signoff run --release` on the same build, each configuration in its own
+output folder:
+
+    signoff run signoff/gldpc_engine.toml --release          SIGNOFF PASS gldpc_engine: 29 passed
+    signoff run signoff/gldpc_engine_eco1.toml --release     SIGNOFF PASS gldpc_engine_eco1: 30 passed
+    signoff run signoff/gldpc_engine_eco2.toml --release     SIGNOFF PASS gldpc_engine_eco2: 30 passed
+
+(not applicable in each: lock, antenna, levels, faults, and frozen for the
+base; `signoff lock` in the project gives LOCK PASS).
 
 ## Layout of the repository
 
