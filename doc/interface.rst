@@ -104,9 +104,10 @@ A frame is 512 data beats, the first with ``llr_sof = 1`` and the rest with
 and do not count among them.
 
 The engine holds two frames: the one being decoded and the one being loaded.
-``llr_ready`` is 0 from the cycle after a frame's last beat, when the previous
-frame is still being decoded. ``llr_ready`` rises in the cycle after that frame
-starts decoding. It is otherwise 1, except in reset.
+``llr_ready`` is 0 from the cycle after a frame's last beat when that beat comes
+at most 2N·564 cycles after the previous frame starts decoding, N being the
+previous frame's iteration count. ``llr_ready`` rises in the cycle after that
+frame starts decoding. It is otherwise 1, except in reset.
 
 Framing errors
 ~~~~~~~~~~~~~~
